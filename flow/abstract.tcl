@@ -1,5 +1,4 @@
 # Abstract views of a placed block
-# Each Liberty view is written in a session that holds its corner alone, because with several corners loaded every view gets the slow clock-to-output.
 
 source $::env(FLOW_DIR)/load.tcl
 read_physical_views
@@ -11,6 +10,7 @@ if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$top_module.lef
     puts "Wrote $build_dir/$top_module.lef"
 } else {
+    # Load this corner alone, because with several corners loaded every view gets the slow clock-to-output
     load_checkpoint $source [list $view]
 
     # Leave the clock ports undriven, since the model would count their driver into every arc

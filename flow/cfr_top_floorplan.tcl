@@ -147,10 +147,16 @@ proc spread_pins {names edge at from to} {
             set position [expr {round(($position - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_offset}]
             place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $at $position] \
                 -pin_size {0.2 0.024} -force_to_die_boundary
-        } else {
+        } elseif {$at == 0 || $at == $::die_height} {
             set position [expr {round(($position - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
             place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position $at] \
                 -pin_size {0.024 0.2} -force_to_die_boundary
+        } else {
+            # The notch edge lies inside the outline's bounding box, where the pin placer would push
+            # the pin out to the box, so the pin is set just above the edge.
+            set position [expr {round(($position - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
+            place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position [expr {$at + 0.1}]] \
+                -pin_size {0.024 0.2}
         }
         incr k
     }

@@ -26,11 +26,15 @@ proc check_constrained {} {
     check_setup -verbose -unconstrained_endpoints -loops
     set text [sta::redirect_string_end]
     puts -nonewline $text
+    set faults {}
     if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count] && $count > 0} {
-        error "Check: $count unconstrained endpoints"
+        lappend faults "$count unconstrained endpoints"
     }
     if {[regexp {There (?:are|is) (\d+) combinational loop} $text -> count] && $count > 0} {
-        error "Check: $count combinational loops"
+        lappend faults "$count combinational loops"
+    }
+    if {[llength $faults] > 0} {
+        error "Check: [join $faults {, }]"
     }
     puts "Check: no unconstrained endpoint and no loop"
 }

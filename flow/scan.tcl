@@ -1,7 +1,7 @@
 # Scan insertion on the database
-# OpenROAD's scan_replace and execute_dft_plan are not used: on ASAP7 they pick flops without a scan twin and mix clocks in a chain.
 
 # Swap plain flops for their scan twins
+# OpenROAD's scan_replace and execute_dft_plan are not used, because on ASAP7 they pick flops without a scan twin and mix clocks in a chain.
 proc swap_scan_flops {} {
     global scan_twin
     set db [ord::get_db]
