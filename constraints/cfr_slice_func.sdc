@@ -19,12 +19,12 @@ set ring_reference [at_mean_arrival ring_clk]
 
 # Samples in, north edge
 set sample_in [get_ports {in_iq[*] in_valid in_first}]
-set_input_delay {*}$clk_reference -max 570 $sample_in
+set_input_delay {*}$clk_reference -max 660 $sample_in
 set_input_delay {*}$clk_reference -min 0 $sample_in
 
 # Samples out, south edge
 set sample_out [get_ports {out_iq[*] out_valid out_first}]
-set_output_delay {*}$clk_reference -max 630 $sample_out
+set_output_delay {*}$clk_reference -max 650 $sample_out
 set_output_delay {*}$clk_reference -min 0 $sample_out
 
 # Candidate to the row station

@@ -55,6 +55,9 @@ set site_width 0.054
 # DFFHQx4 has no scan twin, and scan and clock-gate cells are placed by the flow or the RTL only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 
+# Repair after scan insertion may size scan flops and clock gates, which synthesis leaves at x1.
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_* DFFLQ* DHL* DLL*}
+
 # Tie and buffer cells
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L

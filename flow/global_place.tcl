@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scan.tcl
 read_physical_views
 load_checkpoint $build_dir/3_pdn.odb SS
 read_constraints
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 
 # Place
 # Density sits a fixed share of the way from the least feasible one to full

@@ -4,6 +4,7 @@ module cfr_peak_detector (
     input  logic        clk,
     input  logic        rst_n,
     input  logic [3:0]  phase_next,
+    input  logic        restart,
     input  logic [31:0] sample,
     input  logic        sample_valid,
     input  logic [2:0]  offset,
@@ -139,7 +140,10 @@ module cfr_peak_detector (
 
     // Place of the sample in its window
     // Antenna k reaches the list in phase k + 7. Both are decoded from the
-    // next phase, so the list sees them straight from flops.
+    // next phase, so the list sees them straight from flops. A restart marks
+    // phase 0, which is antenna 3 of the list.
+    logic       present_count;
+    logic [2:0] antenna_count;
     logic       present;
     logic [2:0] antenna;
     logic       window_start;
@@ -147,9 +151,11 @@ module cfr_peak_detector (
     logic       issue_last;
 
     always_ff @(posedge clk) begin
-        present <= phase_next >= 4'd7 || phase_next <= 4'd4;
-        antenna <= 3'((phase_next >= 4'd7) ? phase_next - 4'd7 : phase_next + 4'd3);
+        present_count <= phase_next >= 4'd7 || phase_next <= 4'd4;
+        antenna_count <= 3'((phase_next >= 4'd7) ? phase_next - 4'd7 : phase_next + 4'd3);
     end
+    assign present = restart || present_count;
+    assign antenna = restart ? 3'd3 : antenna_count;
     assign window_start = present && antenna == 3'd0 && label_offset == 3'd0;
     assign window_last = present && antenna == 3'd7 && label_offset == 3'd7;
     assign issue_last = present && antenna == 3'd1 && label_offset == 3'd7;

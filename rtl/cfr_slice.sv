@@ -88,11 +88,11 @@ module cfr_slice #(
     end
 
     // Phase of the registered sample, 0 to 9
-    function automatic logic [3:0] step_phase(input logic [3:0] value, input logic first,
-                                              input logic start, input logic start_before);
-        if (first) begin
-            return 4'd0;
-        end else if (start) begin
+    // The counters step without in_first, and the registered in_first forces
+    // their outputs to phase 0, so that the port drives flops only.
+    function automatic logic [3:0] step_phase(input logic [3:0] value, input logic start,
+                                              input logic start_before);
+        if (start) begin
             return 4'd1;
         end else if (start_before) begin
             return 4'd2;
@@ -103,46 +103,64 @@ module cfr_slice #(
         end
     endfunction
 
+    logic [3:0] phase_count;
     logic [3:0] phase;
     logic [3:0] phase_next;
 
-    assign phase_next = step_phase(phase, in_first, in_start, in_start_before);
+    assign phase = in_start ? 4'd0 : phase_count;
+    assign phase_next = step_phase(phase, in_start, in_start_before);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            phase <= 4'd0;
+            phase_count <= 4'd0;
         end else begin
-            phase <= phase_next;
+            phase_count <= phase_next;
         end
     end
 
     // Give every unit its own phase counter
     // Each copy counts from its own value, so synthesis cannot merge them
     // into one flop that drives the whole slice.
+    logic [LANES-1:0][3:0] lane_count;
     logic [LANES-1:0][3:0] lane_phase;
+    logic [3:0]            delay_count;
     logic [3:0]            delay_phase;
+    logic [3:0]            detector_count;
     logic [3:0]            detector_phase;
     logic [3:0]            detector_phase_next;
 
-    assign detector_phase_next = reset_n ? step_phase(detector_phase, in_first, in_start, in_start_before) : 4'd0;
+    assign detector_phase = in_start ? 4'd0 : detector_count;
+    assign detector_phase_next = reset_n ? step_phase(detector_phase, in_start, in_start_before) : 4'd0;
 
     always_ff @(posedge clk) begin
-        detector_phase <= detector_phase_next;
+        detector_count <= detector_phase_next;
     end
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            lane_phase[l] = in_start ? 4'd0 : lane_count[l];
+        end
+    end
+    assign delay_phase = in_start ? 4'd0 : delay_count;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            lane_phase <= '0;
-            delay_phase <= 4'd0;
+            lane_count <= '0;
+            delay_count <= 4'd0;
         end else begin
             for (int l = 0; l < LANES; l++) begin
-                lane_phase[l] <= step_phase(lane_phase[l], in_first, in_start, in_start_before);
+                lane_count[l] <= step_phase(lane_phase[l], in_start, in_start_before);
             end
-            delay_phase <= step_phase(delay_phase, in_first, in_start, in_start_before);
+            delay_count <= step_phase(delay_phase, in_start, in_start_before);
         end
     end
 
     // Decode phases one cycle early
+    // A restart forces phase 0 in the decoded cycle, which none of these marks.
+    logic phase_3_count;
+    logic phase_7_count;
+    logic phase_9_count;
+    logic history_count;
     logic at_phase_3;
     logic at_phase_7;
     logic at_phase_9;
@@ -150,17 +168,21 @@ module cfr_slice #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            at_phase_3 <= 1'b0;
-            at_phase_7 <= 1'b0;
-            at_phase_9 <= 1'b0;
-            history_step <= 1'b0;
+            phase_3_count <= 1'b0;
+            phase_7_count <= 1'b0;
+            phase_9_count <= 1'b0;
+            history_count <= 1'b0;
         end else begin
-            at_phase_3 <= phase_next == 4'd3;
-            at_phase_7 <= phase_next == 4'd7;
-            at_phase_9 <= phase_next == 4'd9;
-            history_step <= phase_next == 4'd9;
+            phase_3_count <= phase_next == 4'd3;
+            phase_7_count <= phase_next == 4'd7;
+            phase_9_count <= phase_next == 4'd9;
+            history_count <= phase_next == 4'd9;
         end
     end
+    assign at_phase_3 = phase_3_count && !in_start;
+    assign at_phase_7 = phase_7_count && !in_start;
+    assign at_phase_9 = phase_9_count && !in_start;
+    assign history_step = history_count && !in_start;
 
     // Register the slot strobe, three cycles after the period starts
     logic slot_strobe;
@@ -275,6 +297,7 @@ module cfr_slice #(
     logic weight_write;
     logic kernel_write;
     logic kernel_slot;
+    logic kernel_slot_count;
     logic kernel_slot_next;
 
     assign weight_address = cfg_addr[15:7] == 9'd0;
@@ -285,11 +308,12 @@ module cfr_slice #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            kernel_slot <= 1'b0;
+            kernel_slot_count <= 1'b0;
         end else begin
-            kernel_slot <= kernel_slot_next;
+            kernel_slot_count <= kernel_slot_next;
         end
     end
+    assign kernel_slot = kernel_slot_count && !in_start;
     assign weight_write = cfg_valid && weight_address;
     assign kernel_write = cfg_valid && kernel_address;
 
@@ -312,17 +336,19 @@ module cfr_slice #(
     logic [2:0]  pulse_offset;
     logic        pulse_valid;
     logic [7:0]  pulse_peak;
+    logic        beam_take_count;
     logic        beam_take_next;
 
     assign beam_take_next = windows_on_next && phase_next == 4'd1 && period_next[2:0] == 3'd2;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            beam_take <= 1'b0;
+            beam_take_count <= 1'b0;
         end else begin
-            beam_take <= beam_take_next;
+            beam_take_count <= beam_take_next;
         end
     end
+    assign beam_take = beam_take_count && !in_start;
 
     assign pulse_take = beam_take && beam[199] && beam[193:192] < 2'(LANES);
     assign pulse_peak = {period[7:3] - 5'd1, beam[196:194]};
@@ -738,6 +764,7 @@ module cfr_slice #(
         .clk              (clk),
         .rst_n            (reset_n),
         .phase_next       (detector_phase_next),
+        .restart          (in_start),
         .sample           (first_point),
         .sample_valid     (first_point_valid),
         .offset           (period[2:0]),

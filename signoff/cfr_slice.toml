@@ -30,19 +30,20 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # budgets): the slowest context of each interface, row 0 for samples in and W3 for samples out,
 # sets the budget.
 
-# Samples in, north edge: 330 ps at the top port, up to 177 ps of unrepeated M7 from the north
-# edge to row 0, and 30 ps for the clock offset between the levels, rounded up.
+# Samples in, north edge: 330 ps at the top port, up to 300 ps of repeated M7 from the north
+# edge to row 0 of the measured floorplan, and 30 ps for the clock offset between the levels.
+# Every sample input goes straight into a register at the slice's north edge.
 [[timing.port]]
 name = ["in_iq", "in_valid", "in_first"]
 modes = ["func"]
-input_ns = [0.0, 0.57]
+input_ns = [0.0, 0.66]
 
-# Samples out, south edge: 370 ps at the top port, up to 230 ps of repeated M7 from W3 to the
+# Samples out, south edge: 370 ps at the top port, up to 250 ps of repeated M7 from W3 to the
 # south edge, and 30 ps of clock offset.
 [[timing.port]]
 name = ["out_iq", "out_valid", "out_first"]
 modes = ["func"]
-output_ns = [0.0, 0.63]
+output_ns = [0.0, 0.65]
 
 # Loop: the row station compares and selects after its wire, and registers the broadcast
 [[timing.port]]
