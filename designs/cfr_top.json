@@ -18,8 +18,7 @@
     "rtl/cfr_ring_node.sv",
     "rtl/cfr_slice.sv",
     "rtl/cfr_spine_centre.sv",
-    "rtl/cfr_spine_half.sv",
-    "rtl/cfr_spine_row.sv",
+    "rtl/cfr_spine_station.sv",
     "rtl/cfr_spine.sv",
     "rtl/cfr_top.sv"
   ],

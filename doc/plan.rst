@@ -460,14 +460,14 @@ above the notch at y = 139 µm.
      - Derivation
      - Left inside the slice
    * - ``in_iq``, ``in_valid``, ``in_first``
-     - input 570 ps
-     - 330 ps at the top port + 177 ps of wire + 30 ps offset = 537 ps, with 33 ps spare for
-       the top
-     - 219 ps from pin to register (needs about 105 ps with the 263 ps slew)
+     - input 660 ps
+     - 330 ps at the top port + 300 ps of repeated wire to row 0 + 30 ps offset
+     - 129 ps from pin to register (needs about 60 ps, since every sample input drives a
+       register at the north edge and nothing else)
    * - ``out_iq``, ``out_valid``, ``out_first``
-     - output 630 ps
-     - 370 ps at the top port + 230 ps of repeated wire + 30 ps offset
-     - 159 ps from register to pin (needs about 130 ps)
+     - output 650 ps
+     - 370 ps at the top port + 250 ps of repeated wire from W3 + 30 ps offset
+     - 139 ps from register to pin (needs about 130 ps)
    * - ``candidate``
      - output 500 ps
      - station wire, compare and select, about 330 ps with the offset
@@ -505,18 +505,15 @@ The resets are asynchronous in the functional mode: each is bounded to one clk p
 slice pin (two from the top port) and has no hold requirement. Crossings between clk and
 ring_clk are bounded to one clk period in both modes.
 
-The sample output budget is the tightest: it leaves about 30 ps inside the slice and 22 ps at
-the top. The output registers must stand at the south edge and drive the pins through one
-buffer, and the top needs the two BUFx12f repeaters in the channels. If the first routed slice
-misses it, the budget is moved once, by up to 20 ps towards the slice, since the repeated run
-at the top can take a stronger port buffer.
-
-The first synthesis made the slice about 150 x 150 µm, not 95 x 95. At that size a sample
-input must be repeated once in each channel (469 µm of M7 to row 0 gives a slew of 523 ps
-unrepeated) and still keeps its budget, but the W3 sample output takes about 279 ps of
-repeated wire, which leaves the slice 110 ps where it needs about 130. The budgets therefore
-hold for the planned slice only, and the one rebudget that the specification allows is made
-in flat timing on the first routed slice, once its size is settled.
+The table gives the budgets after the one rebudget that the specification allows. The first
+budgets (570 ps in, 630 ps out) were derived for the planned 95 µm slice. The slice measures
+144.7 µm, so a sample input runs 469 µm of M7 to row 0 and must be repeated once in each
+channel (unrepeated, its slew reaches 523 ps). The sample inputs now drive registers only,
+with ``in_first`` forcing the phase counters' outputs to 0 one cycle later, so the slice needs
+about 60 ps of the cycle and the top gets the rest. The sample output is the tightest
+interface: the W3 run was estimated at 279 ps of repeated wire with BUFx12f repeaters, and the
+top must bring it to 250 ps with stronger repeaters and port buffer. Flat timing checks both
+budgets in all eight contexts.
 
 Clocks and resets
 -----------------

@@ -227,35 +227,35 @@ module cfr_spine #(
     // Send the slot strobe with the bank of the slot that starts
     assign centre_slot = {in_slot_q ? next_live : live_bank, in_slot_q};
 
-    // Row stations
+    // Row stations, west slice first
 
     for (genvar r = 0; r < 4; r++) begin : g_row
-        cfr_spine_row u_row (
-            .clk            (clk),
-            .rst_n          (clk_rst_n),
-            .west_candidate (candidates[2 * r]),
-            .east_candidate (candidates[2 * r + 1]),
-            .candidate      (row_candidates[r]),
-            .beam_in        (half_beams[r / 2]),
-            .slot_in        (half_slots[r / 2]),
-            .beam           (row_beams[r]),
-            .slot_sync      (row_slots[r])
+        cfr_spine_station u_row (
+            .clk              (clk),
+            .rst_n            (clk_rst_n),
+            .first_candidate  (candidates[2 * r]),
+            .second_candidate (candidates[2 * r + 1]),
+            .candidate        (row_candidates[r]),
+            .beam_in          (half_beams[r / 2]),
+            .slot_in          (half_slots[r / 2]),
+            .beam             (row_beams[r]),
+            .slot_out         (row_slots[r])
         );
     end
 
-    // Half stations
+    // Half stations, lower row first
 
     for (genvar h = 0; h < 2; h++) begin : g_half
-        cfr_spine_half u_half (
-            .clk             (clk),
-            .rst_n           (clk_rst_n),
-            .lower_candidate (row_candidates[2 * h]),
-            .upper_candidate (row_candidates[2 * h + 1]),
-            .candidate       (half_candidates[h]),
-            .beam_in         (broadcast),
-            .slot_in         (centre_slot),
-            .beam            (half_beams[h]),
-            .slot_out        (half_slots[h])
+        cfr_spine_station u_half (
+            .clk              (clk),
+            .rst_n            (clk_rst_n),
+            .first_candidate  (row_candidates[2 * h]),
+            .second_candidate (row_candidates[2 * h + 1]),
+            .candidate        (half_candidates[h]),
+            .beam_in          (broadcast),
+            .slot_in          (centre_slot),
+            .beam             (half_beams[h]),
+            .slot_out         (half_slots[h])
         );
     end
 

@@ -1,10 +1,10 @@
-// Spine half station
+// Spine station
 
-module cfr_spine_half (
+module cfr_spine_station (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic [214:0] lower_candidate,
-    input  logic [214:0] upper_candidate,
+    input  logic [214:0] first_candidate,
+    input  logic [214:0] second_candidate,
     output logic [214:0] candidate,
     input  logic [199:0] beam_in,
     input  logic [1:0]   slot_in,
@@ -12,25 +12,25 @@ module cfr_spine_half (
     output logic [1:0]   slot_out
 );
 
-    logic take_upper;
+    logic take_second;
 
-    // Compare the two rows, the lower row wins a tie
-    assign take_upper = upper_candidate[214]
-        && (!lower_candidate[214] || upper_candidate[207:192] > lower_candidate[207:192]);
+    // Compare the two candidates, the first wins a tie
+    assign take_second = second_candidate[214]
+        && (!first_candidate[214] || second_candidate[207:192] > first_candidate[207:192]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             candidate[214] <= 1'b0;
         end else begin
-            candidate[214] <= lower_candidate[214] | upper_candidate[214];
+            candidate[214] <= first_candidate[214] | second_candidate[214];
         end
     end
 
     always_ff @(posedge clk) begin
-        candidate[213:0] <= take_upper ? upper_candidate[213:0] : lower_candidate[213:0];
+        candidate[213:0] <= take_second ? second_candidate[213:0] : first_candidate[213:0];
     end
 
-    // Register the broadcast for both rows
+    // Register the broadcast on its way out
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
