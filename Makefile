@@ -123,5 +123,58 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(call hashed
 check:
 	bash scripts/ci_checks.sh
 
+# Netlist simulation of the loop and the sample latencies, and flat timing of both levels
+TOP_NETLIST ?= build/cfr_top/8_final.v
+SLICE_NETLIST ?= build/cfr_slice/8_final.v
+
+.PHONY: netlist-sim netlist-sim-self-test flat-timing
+
+netlist-sim:
+	bash scripts/netlist_latency.sh --top $(TOP_NETLIST) --slice $(SLICE_NETLIST)
+
+netlist-sim-self-test:
+	bash scripts/netlist_latency.sh --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --self-test
+
+flat-timing:
+	@mkdir -p build/netsim/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+				sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
+				| tee build/netsim/flat_timing/$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Own scripts on the routed level: scan shift, four-state reset and layout targets
+SCAN_NETLIST ?= build/$(LEVEL)/8_final.v
+SLICE_NETLIST ?= build/cfr_slice/8_final.v
+TARGETS_DB ?= build/$(LEVEL)/8_final.odb
+.PHONY: scan-sim four-state targets script-tests
+
+scan-sim:
+	THREADS=2 bash scripts/scan_shift.sh $(LEVEL) $(SCAN_NETLIST) $(SLICE_NETLIST)
+
+four-state:
+	bash scripts/four_state.sh
+
+targets:
+	TARGETS_LEVEL=$(LEVEL) TARGETS_DB=$(TARGETS_DB) FLOW_HOME=$(FLOW_HOME) \
+		openroad -threads 2 -no_init -no_splash -exit scripts/check_targets.tcl
+
+# The same scripts on damaged inputs, each of which must fail
+BAD_TARGETS := build/scripts/check_targets/targets_bad
+script-tests:
+	THREADS=2 bash scripts/scan_shift.sh --self-test cfr_slice build/cfr_slice/5_place.odb
+	bash scripts/four_state.sh --self-test
+	@mkdir -p $(dir $(BAD_TARGETS))
+	GOOD_DB=build/cfr_top/5_place.odb BAD_DB=$(BAD_TARGETS).odb \
+		openroad -threads 2 -no_init -no_splash -exit tests/cases/targets_bad/damage.tcl
+	! TARGETS_LEVEL=cfr_top TARGETS_DB=$(BAD_TARGETS).odb FLOW_HOME=$(FLOW_HOME) \
+		openroad -threads 2 -no_init -no_splash -exit scripts/check_targets.tcl | tee $(BAD_TARGETS).log
+	grep -q '^FAIL channel_width' $(BAD_TARGETS).log
+	grep -q '^FAIL slvt_share' $(BAD_TARGETS).log
+
 clean:
 	rm -rf build/cfr_slice build/cfr_top $(HASH)

@@ -31,7 +31,10 @@ module cfr_spine_station (
     end
 
     // Register the broadcast on its way out
+    // Every station holds the same broadcast, and without the keep attribute
+    // synthesis merges them into one register that drives all eight slices.
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beam[199] <= 1'b0;
@@ -42,6 +45,7 @@ module cfr_spine_station (
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         beam[198:0] <= beam_in[198:0];
     end

@@ -6,6 +6,7 @@ if {![info exists ::env(FLOW_DIR)]} {
 }
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/cfr_slice.tcl
+source [file join [file dirname [info script]] target_measures.tcl]
 if {[info exists ::env(CHECK_SETTINGS)]} {
     puts "check_floorplan: settings from $::env(CHECK_SETTINGS)"
     source $::env(CHECK_SETTINGS)
@@ -28,16 +29,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failed 0
 
-proc report {name passed text} {
-    global failed
-    if {$passed} {
-        puts [format "PASS %-20s %s" $name $text]
-    } else {
-        puts [format "FAIL %-20s %s" $name $text]
-        incr failed
-    }
-}
-
 proc microns {value} {
     global dbu
     return [expr {double($value) / $dbu}]
@@ -56,7 +47,6 @@ proc box_of {shape} {
 set die [box_of [$block getDieArea]]
 set core [box_of [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
-set core_area [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
 
 # Sort the instances
 set macros {}
@@ -71,34 +61,18 @@ foreach inst [$block getInsts] {
 puts "check_floorplan: [llength $cells] cells and [llength $macros] macros"
 
 # Check the utilization
-# The outline is sized from the scan netlist at the target. Rounding to the site and track grid
-# and the edge margins move that by under a point, and port buffers, ties, taps and the repairs of
-# placement add two to four more, so 2 points under and 5 over the target are accepted. Outside
-# that the outline was sized from another netlist, or leaves the tree and routing less room than
-# planned.
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilization [expr {$used / $core_area}]
-set low [expr {$target_utilization - 0.02}]
-set high [expr {$target_utilization + 0.05}]
+lassign [measure_utilization $block] used core_area utilization
+lassign [utilization_window $target_utilization] low high
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% of a %.1f x %.1f um core (target %.0f%%, accepted %.0f%% to %.0f%%)" \
         [expr {100 * $utilization}] [microns [expr {$core_x1 - $core_x0}]] [microns [expr {$core_y1 - $core_y0}]] \
         [expr {100 * $target_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 
 # Check the SLVT share of the cells
-set slvt 0
-foreach inst $cells {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-        incr slvt
-    }
-}
-set share [expr {double($slvt) / max(1, [llength $cells])}]
+lassign [count_slvt $block] slvt counted
+set share [expr {double($slvt) / max(1, $counted)}]
 report slvt_share [expr {$share <= $slvt_limit}] \
-    [format "%.1f%% of %d cells are SLVT (at most %.0f%%)" [expr {100 * $share}] [llength $cells] [expr {100 * $slvt_limit}]]
+    [format "%.1f%% of %d cells are SLVT (at most %.0f%%)" [expr {100 * $share}] $counted [expr {100 * $slvt_limit}]]
 
 # Check the macro count and their place in the core
 set expected_macros [dict create fakeregfile_128x64 2 fakeram7_64x28 6]

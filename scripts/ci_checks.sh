@@ -84,6 +84,10 @@ step lock signoff lock
 step slice_function signoff run signoff/cfr_slice.toml --only lock,design,bench -j "$threads" --out "$out/signoff_slice_function"
 step top_function signoff run signoff/cfr_top.toml --only lock,design,bench -j "$threads" --out "$out/signoff_top_function"
 
+# Line and branch coverage, once the benches pass
+after slice_function slice_coverage signoff run signoff/cfr_slice.toml --only coverage -j "$threads" --out "$out/signoff_slice_coverage"
+after top_function top_coverage signoff run signoff/cfr_top.toml --only coverage -j "$threads" --out "$out/signoff_top_coverage"
+
 # Mutants, once the benches pass
 after slice_function slice_mutants signoff run signoff/cfr_slice.toml --only mutants -j "$threads" --out "$out/signoff_slice_mutants"
 after top_function top_mutants signoff run signoff/cfr_top.toml --only mutants -j "$threads" --out "$out/signoff_top_mutants"

@@ -78,3 +78,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_en low gives the functional netlist"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "cfr_spine"
+text = ["default: ;"]
+reason = "the spine's ring node raises cfg_valid only for 0x200, 0x201 and 0x210, which are the three other arms of the case, so no write reaches the default arm"

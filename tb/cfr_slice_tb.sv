@@ -160,6 +160,7 @@ module cfr_slice_tb;
     int slot_at = NEVER;
     bit slot_bank = 1'b0;
     bit live_held = 1'b0;
+    int release_slack = 2;
     logic [214:0] cand_value [int];
     logic [214:0] cand_care [int];
     bit           cand_must [int];
@@ -198,7 +199,7 @@ module cfr_slice_tb;
 
     // A sample of the first two cycles after a release may be dropped,
     // because the reset synchronizer holds the pipeline until its second edge.
-    // One that does come out must be exact.
+    // One that does come out must be exact. With scan_mode high the slack is 0.
     function automatic void check_generated();
         int source;
         logic [33:0] sent;
@@ -207,7 +208,7 @@ module cfr_slice_tb;
         source = cycle - LATENCY;
         sent = source >= 0 ? history[source % HISTORY] : '0;
         quiet = source < 0 || last_low >= source;
-        lenient = source - last_low <= 2;
+        lenient = source - last_low <= release_slack;
         if (quiet) begin
             if (out_valid !== 1'b0 || out_first !== 1'b0)
                 fail($sformatf("out_valid %b out_first %b after reset, expected 0", out_valid, out_first));
@@ -652,6 +653,31 @@ module cfr_slice_tb;
                  earlier[1], later[1], rst_from, rst_to - 1);
     endtask
 
+    // Reset the clk domain with scan_mode high. The pin then resets the logic
+    // directly, so the sample of the first cycle after the release must leave.
+    task automatic bypassed_reset();
+        scan_mode = 1'b1;
+        release_slack = 0;
+        clean_reset();
+        until_cycle(rst_to + LATENCY + 20);
+        scan_mode = 1'b0;
+        release_slack = 2;
+        $display("reset with scan_mode high, released in cycle %0d, %0d mismatches so far", rst_to, errors);
+    endtask
+
+    // Read addresses that the slice does not make readable, which return zero
+    task automatic read_unmapped();
+        int addresses[4];
+        logic [15:0] values[4];
+        addresses = '{12'h304, 12'h305, 12'h200, 12'h000};
+        read_status(addresses, 4, values);
+        for (int i = 0; i < 4; i++)
+            if (values[i] !== 16'h0000)
+                fail($sformatf("read of %03h returned %04h, expected 0", addresses[i], values[i]));
+        $display("reads of %03h, %03h, %03h and %03h returned %04h %04h %04h %04h", addresses[0], addresses[1],
+                 addresses[2], addresses[3], values[0], values[1], values[2], values[3]);
+    endtask
+
     task automatic run_sweep();
         playback = 1'b0;
         ring.hops = 1;
@@ -662,6 +688,11 @@ module cfr_slice_tb;
         for (int mode = MODE_CLK; mode <= MODE_BOTH; mode++)
             for (int offset = sweep_from; offset <= sweep_to; offset += sweep_step)
                 sweep_one(mode, offset);
+
+        // Bypass the synchronizers once, then read unmapped addresses
+        bypassed_reset();
+        read_unmapped();
+
         clean_reset();
         until_cycle(cycle + LATENCY + 20);
         finished = 1'b1;

@@ -140,6 +140,7 @@ module cfr_top_tb;
     logic [271:0] history [HISTORY];
     int last_low = -1;
     int slot_at = NEVER;
+    int release_slack = 2;
 
     function automatic logic [31:0] background();
         logic [15:0] i;
@@ -172,7 +173,7 @@ module cfr_top_tb;
 
     // A sample of the first two cycles after a release may be dropped,
     // because the reset synchronizers hold the pipeline until their second edge.
-    // One that does come out must be exact.
+    // One that does come out must be exact. With scan_mode high the slack is 0.
     function automatic void check_generated();
         int source;
         logic [271:0] sent;
@@ -181,7 +182,7 @@ module cfr_top_tb;
         source = cycle - LATENCY;
         sent = source >= 0 ? history[source % HISTORY] : '0;
         quiet = source < 0 || last_low >= source;
-        lenient = source - last_low <= 2;
+        lenient = source - last_low <= release_slack;
         if (quiet) begin
             if (out_valid !== '0 || out_first !== '0)
                 fail($sformatf("out_valid %08b out_first %08b after reset, expected 0", out_valid, out_first));
@@ -605,6 +606,18 @@ module cfr_top_tb;
                  pulses_late, accepted ? "passed on" : "lost", dropped, refused);
     endtask
 
+    // Reset the clk domain with scan_mode high. The pin then resets the logic
+    // directly, so the sample of the first cycle after the release must leave.
+    task automatic bypassed_reset();
+        scan_mode = 1'b1;
+        release_slack = 0;
+        clean_reset();
+        until_cycle(rst_to + LATENCY + 20);
+        scan_mode = 1'b0;
+        release_slack = 2;
+        $display("reset with scan_mode high, released in cycle %0d, %0d mismatches so far", rst_to, errors);
+    endtask
+
     task automatic run_sweep();
         playback = 1'b0;
         ring.hops = 9;
@@ -614,6 +627,10 @@ module cfr_top_tb;
         for (int mode = MODE_CLK; mode <= MODE_BOTH; mode++)
             for (int offset = sweep_from; offset <= sweep_to; offset += sweep_step)
                 sweep_one(mode, offset);
+
+        // Bypass the synchronizers once
+        bypassed_reset();
+
         clean_reset();
         until_cycle(cycle + LATENCY + 20);
         finished = 1'b1;
