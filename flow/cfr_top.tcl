@@ -26,6 +26,9 @@ set pdn_script $::env(FLOW_DIR)/cfr_top_pdn.tcl
 set scan_chains {{32 clk} {33 ring_clk}}
 
 # Placement
+# Estimate signal wires as M6, since the top's long buses run on M6 and M7 and the platform's
+# average wire doubles their delay.
+set signal_wire_layer M6
 set place_density_margin 0.6
 set timing_driven_placement 0
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.

@@ -69,6 +69,9 @@ proc read_constraints {} {
         puts "Constraints: $::unmatched_constraints lines match nothing"
     }
     source $platform_dir/setRC.tcl
+    if {[info exists ::signal_wire_layer]} {
+        set_wire_rc -signal -layer $::signal_wire_layer
+    }
 }
 
 proc write_checkpoint {name} {
