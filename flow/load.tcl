@@ -74,6 +74,16 @@ proc read_constraints {} {
     }
 }
 
+# Free scan_en for repair, so that its net is buffered and the scan paths of both modes get hold
+# repair. Its own paths stay untimed, because sign-off holds it constant in every mode.
+proc free_scan_enable {} {
+    set scan_enable [get_ports -quiet scan_en]
+    if {[llength $scan_enable] > 0} {
+        unset_case_analysis $scan_enable
+        set_false_path -from $scan_enable
+    }
+}
+
 proc write_checkpoint {name} {
     global build_dir
     write_db $build_dir/$name.odb
