@@ -100,6 +100,24 @@ them exist.
      -
      -
      - 432.0 x 617.8 µm die
+   * - top placement 3
+     - top
+     - detailed placement
+     - −415.6
+     - −240,209
+     -
+     -
+     -
+     - 432.0 x 617.8 µm die
+   * - slice placement 4
+     - slice
+     - detailed placement
+     - −26.4
+     - −3,147
+     -
+     -
+     -
+     - 11,150 µm², 55%
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the
