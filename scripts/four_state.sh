@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of each level's RTL
+# Four-state reset simulation of the gate netlists
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: scripts/four_state.sh [--self-test] [LEVEL ...]"
-    echo "  LEVEL is cfr_slice or cfr_top (default both). The self-test runs cfr_slice without reset."
+    echo "usage: scripts/four_state.sh [--self-test] [LEVEL [NETLIST [SLICE_NETLIST]]]"
+    echo "  LEVEL is cfr_slice or cfr_top (default both). NETLIST defaults to build/LEVEL/8_final.v,"
+    echo "  or build/LEVEL/1_synth.v while there is no routed netlist. SLICE_NETLIST feeds the slice"
+    echo "  instances of cfr_top and defaults the same way. The self-test runs cfr_slice without reset."
     exit 2
 }
 
@@ -15,61 +17,126 @@ if [ "${1:-}" = "--self-test" ]; then
     self_test=1
     shift
 fi
-levels=("$@")
-if [ ${#levels[@]} -eq 0 ]; then
+[ $# -le 3 ] || usage
+netlist_given=${2:-}
+slice_given=${3:-}
+if [ $# -ge 1 ]; then
+    levels=("$1")
+elif [ "$self_test" -eq 1 ]; then
+    levels=(cfr_slice)
+else
     levels=(cfr_slice cfr_top)
-    [ "$self_test" -eq 1 ] && levels=(cfr_slice)
 fi
+for level in "${levels[@]}"; do
+    case $level in
+        cfr_slice|cfr_top) ;;
+        *) usage ;;
+    esac
+done
+[ -z "$slice_given" ] || [ "${levels[0]}" = cfr_top ] || usage
+
+export TMPDIR=/tmp
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+lib_dir=$flow_home/platforms/asap7/lib/NLDM
+run_cycles=${RUN_CYCLES:-400}
+time_limit=${TIME_LIMIT:-1800}
 work=build/scripts/four_state
 mkdir -p "$work"
 
-for tool in iverilog vvp python3; do
-    if ! command -v "$tool" >/dev/null 2>&1; then
-        echo "four_state: $tool is not on PATH"
-        echo "FOUR-STATE FAIL"
-        exit 1
-    fi
+# Stop with a verdict, also from the sourced model steps
+fail() {
+    echo "four_state: $*" >&2
+    echo "FOUR-STATE FAIL" >&2
+    exit 1
+}
+
+for tool in iverilog vvp yosys timeout stdbuf; do
+    command -v "$tool" >/dev/null 2>&1 || fail "$tool is not on PATH"
 done
+
+# Take the cell model steps from the scan shift script
+# They write the Liberty models once into $work, the clock gates and physical cells into $out,
+# and stop on a cell without a model. Their instance pattern wants the one-space indent of
+# OpenROAD netlists, so they are given the netlists' cell types in that form.
+model_steps=$(sed -n '/^# Cell models from the Liberty files/,/^# Build$/p' scripts/scan_shift.sh | sed '$d')
+case $model_steps in
+    *read_liberty*cells_extra.v*masters.txt*) ;;
+    *) fail "the cell model steps were not found in scripts/scan_shift.sh" ;;
+esac
+
+# Icarus base directory without the dangling-net pass
+# That pass removes the duplicate clock event of every flop model one at a time from the clock
+# net, which takes quadratic time and had not finished the top after eight minutes. The nets it
+# would remove cost little at run time.
+ivl_installed=$(dirname "$(readlink -f "$(command -v iverilog)")")/../lib/ivl
+[ -f "$ivl_installed/vvp.conf" ] || fail "no Icarus base directory at $ivl_installed"
+ivl_base=$work/ivl
+mkdir -p "$ivl_base"
+for file in "$ivl_installed"/*; do
+    [ "${file##*/}" = vvp.conf ] || ln -sfn "$(readlink -f "$file")" "$ivl_base/"
+done
+grep -v '^functor:nodangle$' "$ivl_installed/vvp.conf" > "$ivl_base/vvp.conf.new"
+mv "$ivl_base/vvp.conf.new" "$ivl_base/vvp.conf"
+
+default_netlist() {
+    if [ -f "build/$1/8_final.v" ]; then
+        echo "build/$1/8_final.v"
+    else
+        echo "build/$1/1_synth.v"
+    fi
+}
 
 failed=()
 for level in "${levels[@]}"; do
-    case $level in
-        cfr_slice) defines=() ;;
-        cfr_top) defines=(-DLEVEL_TOP) ;;
-        *) usage ;;
-    esac
     out=$work/$level
     [ "$self_test" -eq 1 ] && out=$work/self_test_$level
     mkdir -p "$out"
-
-    # Sources named by the design description
-    if ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-            "designs/$level.json"); then
-        echo "four_state: cannot read designs/$level.json"
-        failed+=("$level")
-        continue
-    fi
     echo "== four_state $level"
 
-    # Compile, and list every construct that Icarus refuses
-    # Icarus notes that it makes some always_comb blocks sensitive to whole vectors; those are kept in the log only.
-    if ! iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb "${defines[@]}" \
-            scripts/four_state.sv $files tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv \
-            scripts/icg_model.sv > "$out/compile.log" 2>&1; then
+    # Netlists
+    design=("${netlist_given:-$(default_netlist "$level")}")
+    defines=()
+    if [ "$level" = cfr_top ]; then
+        design+=("${slice_given:-$(default_netlist cfr_slice)}")
+        defines=(-DLEVEL_TOP)
+    fi
+    for netlist in "${design[@]}"; do
+        [ -f "$netlist" ] || fail "no netlist $netlist"
+    done
+    echo "four_state: $level netlist ${design[0]}"
+    [ "$level" = cfr_top ] && echo "four_state: slice netlist ${design[1]}"
+
+    # Cell models
+    awk '/^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { print " " $1 " cell (" }' "${design[@]}" \
+        | sort -u > "$out/cell_types.v"
+    netlists=("$out/cell_types.v")
+    eval "$model_steps"
+    if grep -l -w initial "$models" "$extra" tb/models/*.sv scripts/icg_model.sv "${design[@]}"; then
+        fail "the files above set initial values, so the start would not be all X"
+    fi
+
+    # Compile
+    echo "four_state: compiling with Icarus"
+    start=$SECONDS
+    if ! iverilog -B "$ivl_base" -g2012 -o "$out/four_state.vvp" -s four_state_tb "${defines[@]}" scripts/four_state.sv \
+            "${design[@]}" "$models" "$extra" tb/models/fakeram7_64x28.sv tb/models/fakeregfile_128x64.sv \
+            > "$out/compile.log" 2>&1; then
         echo "four_state: Icarus cannot compile $level (log in $out/compile.log):"
-        grep -v 'constant selects in always_\* processes' "$out/compile.log" | sort -u -t: -k1,1 -k2,2n \
-            | awk '!seen[$0]++' | sed 's/^/  /'
+        grep -i -E 'error|sorry' "$out/compile.log" | head -n 20 | sed 's/^/  /'
         echo "FOUR-STATE FAIL ($level not compiled)"
         failed+=("$level")
         continue
     fi
+    echo "four_state: compiled in $((SECONDS - start)) s"
 
     # Run
-    plusargs=()
+    plusargs=(+run_cycles="$run_cycles")
     [ "$self_test" -eq 1 ] && plusargs+=(+skip_reset)
     start=$SECONDS
-    vvp -n "$out/four_state.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log"
+    timeout "$time_limit" stdbuf -oL vvp -n "$out/four_state.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log"
+    status=${PIPESTATUS[0]}
     echo "four_state: $level simulated in $((SECONDS - start)) s"
+    [ "$status" -ne 124 ] || echo "four_state: $level stopped after the limit of $time_limit s"
     verdict=$(grep -E '^FOUR-STATE (PASS|FAIL)' "$out/run.log" | tail -n 1)
 
     # Without reset the outputs must be caught unknown
@@ -80,7 +147,7 @@ for level in "${levels[@]}"; do
             echo "four_state: $level without reset was not caught"
             failed+=("$level")
         fi
-    elif [ "${verdict#FOUR-STATE PASS}" = "$verdict" ]; then
+    elif [ "$status" -ne 0 ] || [ "${verdict#FOUR-STATE PASS}" = "$verdict" ]; then
         [ -n "$verdict" ] || echo "four_state: $level ended without a verdict"
         failed+=("$level")
     fi

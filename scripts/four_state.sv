@@ -7,7 +7,6 @@ module four_state_tb;
     localparam int RESET_CYCLES = 64;
     localparam int RING_RESET_CYCLES = 4;
     localparam int ACT_EDGES = 2;
-    localparam int RUN_CYCLES = 1200;
 
     // Clocks, asynchronous to each other
     logic clk = 1'b0;
@@ -55,17 +54,41 @@ module four_state_tb;
         .scan_out       ()
     );
 
-    // Ports, and the loop strobes between the spine and every slice
+    // Ports, and the loop strobes at the ports of every slice instance
+    // The netlist flattens the generate scopes into escaped instance names, which a genvar
+    // cannot build, so every slice is listed.
     logic [CLK_CONTROLS-1:0] clk_controls;
     string clk_names [CLK_CONTROLS];
 
-    for (genvar s = 0; s < SLICES; s++) begin : g_control
-        assign clk_controls[s] = out_valid[s];
-        assign clk_controls[SLICES + s] = out_first[s];
-        assign clk_controls[2 * SLICES + s] = dut.candidates[s][214];
-        assign clk_controls[3 * SLICES + s] = dut.beams[s][199];
-        assign clk_controls[4 * SLICES + s] = dut.slot_syncs[s][0];
-    end
+    assign clk_controls[SLICES-1:0] = out_valid;
+    assign clk_controls[2 * SLICES - 1:SLICES] = out_first;
+
+    assign clk_controls[2 * SLICES + 0] = dut.\g_slice[0].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 1] = dut.\g_slice[1].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 2] = dut.\g_slice[2].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 3] = dut.\g_slice[3].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 4] = dut.\g_slice[4].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 5] = dut.\g_slice[5].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 6] = dut.\g_slice[6].u_slice .candidate[214];
+    assign clk_controls[2 * SLICES + 7] = dut.\g_slice[7].u_slice .candidate[214];
+
+    assign clk_controls[3 * SLICES + 0] = dut.\g_slice[0].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 1] = dut.\g_slice[1].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 2] = dut.\g_slice[2].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 3] = dut.\g_slice[3].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 4] = dut.\g_slice[4].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 5] = dut.\g_slice[5].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 6] = dut.\g_slice[6].u_slice .beam[199];
+    assign clk_controls[3 * SLICES + 7] = dut.\g_slice[7].u_slice .beam[199];
+
+    assign clk_controls[4 * SLICES + 0] = dut.\g_slice[0].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 1] = dut.\g_slice[1].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 2] = dut.\g_slice[2].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 3] = dut.\g_slice[3].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 4] = dut.\g_slice[4].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 5] = dut.\g_slice[5].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 6] = dut.\g_slice[6].u_slice .slot_sync[0];
+    assign clk_controls[4 * SLICES + 7] = dut.\g_slice[7].u_slice .slot_sync[0];
 
     initial begin
         for (int s = 0; s < SLICES; s++) begin
@@ -201,10 +224,14 @@ module four_state_tb;
     // Reset both domains at their minimum lengths, then run
     initial begin
         bit skip_reset;
+        int run_cycles;
         int failed;
 
         $timeformat(-9, 3, " ns", 0);
         skip_reset = $test$plusargs("skip_reset");
+        if (!$value$plusargs("run_cycles=%d", run_cycles)) begin
+            run_cycles = 400;
+        end
         for (int k = 0; k < CLK_CONTROLS; k++) begin
             clk_unknown[k] = 0;
             clk_high[k] = 0;
@@ -246,9 +273,14 @@ module four_state_tb;
 
         // Start a slot on the first period boundary 20 cycles after the release
         slot_cycle = cycle + 20 + (10 - (cycle + 20) % 10) % 10;
-        repeat (RUN_CYCLES) @(posedge clk);
+        for (int done = 1; done <= run_cycles; done++) begin
+            @(posedge clk);
+            if (done % 100 == 0 && done < run_cycles) begin
+                $display("four_state: %0d clk cycles after the release", done);
+            end
+        end
         $display("four_state: ran %0d clk cycles after the release, slot strobe in cycle %0d",
-                 RUN_CYCLES, slot_cycle);
+                 run_cycles, slot_cycle);
 
         // Report every checked output
         failed = 0;

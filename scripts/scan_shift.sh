@@ -121,7 +121,7 @@ if [ "$self_test" -eq 1 ]; then
             return name
         }
         FNR == 1 { pass++ }
-        /^ [A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { current = instance_name($0) }
+        /^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { current = instance_name($0) }
         pass == 1 && current == kept && index($0, ".SI(") {
             net = substr($0, index($0, ".SI(") + 4)
             sub(/\)[;,)]*$/, "", net)
@@ -148,11 +148,11 @@ fi
 
 # Scan flops in the netlist against the record
 count_scan_flops() {
-    awk '/^ SDF[A-Za-z0-9_]* +[^ ]+ +\(/ { count++ } END { print count + 0 }' "$1"
+    awk '/^ +SDF[A-Za-z0-9_]* +[^ ]+ +\(/ { count++ } END { print count + 0 }' "$1"
 }
 recorded=$(awk '{ sum += $2 } END { print sum }' "$out/lengths.txt")
 if [ "$level" = cfr_top ]; then
-    slices=$(awk '/^ cfr_slice +[^ ]+ +\(/ { count++ } END { print count + 0 }' "${netlists[0]}")
+    slices=$(awk '/^ +cfr_slice +[^ ]+ +\(/ { count++ } END { print count + 0 }' "${netlists[0]}")
     in_netlist=$(( $(count_scan_flops "${netlists[0]}") + slices * $(count_scan_flops "${netlists[1]}") ))
 else
     in_netlist=$(count_scan_flops "${netlists[0]}")
@@ -185,7 +185,7 @@ fi
 # read_liberty leaves out the clock gates, whose function is a state table.
 extra=$out/cells_extra.v
 : > "$extra"
-awk '/^ [A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { print $1 }' "${netlists[@]}" | sort -u > "$out/masters.txt"
+awk '/^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { print $1 }' "${netlists[@]}" | sort -u > "$out/masters.txt"
 missing=()
 while read -r master; do
     case $master in
