@@ -30,7 +30,7 @@ set scan_chains {{32 clk} {33 ring_clk}}
 # average wire doubles their delay.
 set signal_wire_layer M6
 set place_density_margin 0.6
-set timing_driven_placement 0
+set timing_driven_placement 1
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
 set detail_max_displacement {80 80}
 

@@ -228,4 +228,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Block the bay above the notch
+# Only the repeaters and port buffers of the E2 and E3 outputs belong there, in strips along the east
+# column and along the notch edge. Left open, the bay drew thousands of the spine's cells 100 to
+# 250 um away from the spine.
+set bay_left [expr {$notch_x + $strip_x}]
+set bay_bottom [expr {$notch_y + $strip_y}]
+create_blockage -region [list $bay_left $bay_bottom $die_width $die_height]
+puts [format "Floorplan: bay blocked from x %.3f and y %.3f" $bay_left $bay_bottom]
+
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
