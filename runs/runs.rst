@@ -109,6 +109,15 @@ them exist.
      -
      -
      - 432.0 x 617.8 µm die
+   * - top placement 4
+     - top
+     - detailed placement
+     - −365.7
+     - −145,526
+     -
+     -
+     -
+     - 29,029 cells
    * - slice placement 4
      - slice
      - detailed placement
