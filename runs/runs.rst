@@ -109,15 +109,6 @@ them exist.
      -
      -
      - 432.0 x 617.8 µm die
-   * - top placement 4
-     - top
-     - detailed placement
-     - −365.7
-     - −145,526
-     -
-     -
-     -
-     - 29,029 cells
    * - slice placement 4
      - slice
      - detailed placement
@@ -127,6 +118,15 @@ them exist.
      -
      -
      - 11,150 µm², 55%
+   * - top placement 4
+     - top
+     - detailed placement
+     - −365.7
+     - −145,526
+     -
+     -
+     -
+     - 29,029 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the
