@@ -45,7 +45,7 @@ define run_stage
 	@mkdir -p $(BUILD) /tmp/runtime-flow
 	@echo "== $(LEVEL) $(2)"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) $(1) 2>&1 | tee $(BUILD)/$(2).log | { grep -E --line-buffered '^(Floorplan|Scan|Check|Constraints|Wrote|Cell|cells|flops|tns|wns|Design area|Error|ERROR|Reading|\[ERROR)' || true; } ; \
+	$(FLOW_ENV) $(1) 2>&1 | tee $(BUILD)/$(2).log | { grep -E --line-buffered '^(Floorplan|Scan|Check|Clock|Timing|Routing|Fill|GDS|Constraints|Wrote|Cell|cells|flops|tns|wns|Design area|Error|ERROR|Reading|\[ERROR)' || true; } ; \
 	status=$$?; \
 	echo "Stage $(2) took $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(BUILD)/$(2).log; \
 	exit $$status
@@ -53,13 +53,18 @@ endef
 
 COMMON := $(call hashed,flow/common.tcl flow/load.tcl flow/$(LEVEL).tcl)
 
-.PHONY: synth floorplan pdn global-place place abstract ci-place check clean FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route final gds views abstract ci-place check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
 
 # Synthesis
 $(BUILD)/rtl_files.txt: FORCE
@@ -100,6 +105,27 @@ $(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb $(COMMON) $(call hashed,flow/glo
 $(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(COMMON) $(call hashed,flow/place.tcl flow/checks.tcl $(SDC_DEPENDS))
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
 
+# Clock tree, with setup and hold repaired on the propagated clocks
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(COMMON) $(call hashed,flow/cts.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,6_cts)
+
+# Global route, repaired on its parasitics
+$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(COMMON) $(call hashed,flow/global_route.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,7_global_route)
+
+# Detailed route
+$(BUILD)/7_route.odb: $(BUILD)/7_global_route.odb $(COMMON) $(call hashed,flow/detail_route.tcl)
+	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,7_route)
+
+# Fill, netlist, DEF, SPEF and timing on extracted parasitics
+FINAL_VIEWS := $(foreach view,odb def v spef sdc,$(BUILD)/8_final.$(view))
+$(FINAL_VIEWS) &: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/finish.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,8_final)
+
+# Stream out with KLayout
+$(BUILD)/8_final.gds: $(BUILD)/8_final.def $(COMMON) $(call hashed,flow/gds.tcl)
+	$(call run_stage,$(OPENROAD) flow/gds.tcl,8_gds)
+
 # CI gate on the globally placed database
 $(BUILD)/4_global_place.passed: $(BUILD)/4_global_place.odb $(COMMON) $(call hashed,flow/ci_check.tcl flow/checks.tcl $(SDC_DEPENDS))
 	$(call run_stage,$(OPENROAD) flow/ci_check.tcl,4_global_place_check)
@@ -108,16 +134,34 @@ $(BUILD)/4_global_place.passed: $(BUILD)/4_global_place.odb $(COMMON) $(call has
 
 ci-place: $(BUILD)/4_global_place.passed
 
-# Abstract of the placed slice, one session for each corner
+# Abstract of a placed or routed block, one session for each corner
+# A routed source (8_final) is timed on its extracted parasitics.
 ABSTRACT_SOURCE ?= 5_place
 ABSTRACT_VIEWS := $(BUILD)/$(LEVEL).lef $(foreach corner,SS TT FF,$(BUILD)/$(LEVEL)_$(corner).lib)
+ABSTRACT_INPUTS := $(BUILD)/$(ABSTRACT_SOURCE).odb $(BUILD)/abstract_source.txt $(COMMON) \
+	$(if $(filter 8_final,$(ABSTRACT_SOURCE)),$(BUILD)/8_final.spef)
 abstract: $(ABSTRACT_VIEWS)
 
-$(BUILD)/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(call hashed,flow/abstract.tcl)
+$(BUILD)/abstract_source.txt: FORCE
+	$(call write_if_changed,echo $(ABSTRACT_SOURCE))
+
+$(BUILD)/$(LEVEL).lef: $(ABSTRACT_INPUTS) $(call hashed,flow/abstract.tcl)
 	$(call run_stage,ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=lef $(OPENROAD) flow/abstract.tcl,abstract_lef)
 
-$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(call hashed,flow/abstract.tcl $(SDC_DEPENDS))
+$(BUILD)/$(LEVEL)_%.lib: $(ABSTRACT_INPUTS) $(call hashed,flow/abstract.tcl $(SDC_DEPENDS))
 	$(call run_stage,ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=$* $(OPENROAD) flow/abstract.tcl,abstract_$*)
+
+# Hand-off views of the routed block
+HANDOFF := $(BUILD)/handoff
+views: $(BUILD)/8_final.gds $(FINAL_VIEWS)
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) ABSTRACT_SOURCE=8_final abstract
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/8_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/8_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD)/8_final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(BUILD)/8_final.sdc $(HANDOFF)/$(LEVEL).sdc
+	cp $(ABSTRACT_VIEWS) $(HANDOFF)/
+	@echo "Wrote $(HANDOFF)"
 
 # Project checks in CI
 check:

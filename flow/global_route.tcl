@@ -1,0 +1,54 @@
+# Global routing and timing on its parasitics
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+read_physical_views
+set corners {SS FF}
+load_checkpoint $build_dir/6_cts.odb $corners
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+enable_signoff_checks
+set_dont_use $repair_dont_use_cells
+
+# Layers and capacity
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer 0.25
+
+# Route
+set congestion_report $build_dir/7_global_route_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_corner_timing $corners $build_dir/7_global_route_timing.rpt
+
+# Repair what the routed wires broke, then legalize and route the changed nets again
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    repair_design -verbose
+    repair_timing -setup -verbose
+    repair_timing -hold -hold_margin 8 -verbose
+    global_route -start_incremental
+    detailed_placement -max_displacement $detail_max_displacement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $congestion_report
+    check_slvt_share $slvt_limit
+    estimate_parasitics -global_routing
+    report_corner_timing $corners $build_dir/7_global_route_timing.rpt
+}
+
+# The router writes its congestion report only where it leaves overflow
+if {[file exists $congestion_report]} {
+    puts "Routing: overflow left, see $congestion_report"
+} else {
+    puts "Routing: no overflow"
+}
+
+# Report
+# Antennas are not repaired, because the ASAP7 technology LEF has no antenna rules and the kit
+# has no diode cell. The routed nets are checked after detailed routing.
+report_design_area
+
+write_checkpoint 7_global_route
