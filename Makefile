@@ -86,8 +86,10 @@ ifeq ($(LEVEL),cfr_top)
 BLOCK_VIEWS := build/cfr_slice/cfr_slice.lef build/cfr_slice/cfr_slice_SS.lib \
 	build/cfr_slice/cfr_slice_TT.lib build/cfr_slice/cfr_slice_FF.lib
 FLOORPLAN_INPUTS += $(BLOCK_VIEWS)
+# The top is built on the routed slice's views unless told otherwise
+BLOCK_SOURCE ?= 8_final
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=cfr_slice abstract
+	$(MAKE) --no-print-directory LEVEL=cfr_slice ABSTRACT_SOURCE=$(BLOCK_SOURCE) abstract
 endif
 
 $(BUILD)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
@@ -222,3 +224,22 @@ script-tests:
 
 clean:
 	rm -rf build/cfr_slice build/cfr_top $(HASH)
+
+# Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the command at each
+# level, then the project's own scripts. Every step runs, and any failure fails the target.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory LEVEL=cfr_slice THREADS=$(THREADS) gds views
+	$(MAKE) --no-print-directory LEVEL=cfr_top THREADS=$(THREADS) gds views
+	@status=0; \
+	signoff run signoff/cfr_slice.toml || status=1; \
+	signoff run signoff/cfr_top.toml || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cfr_slice scan-sim || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cfr_top scan-sim || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cfr_slice targets || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cfr_top targets || status=1; \
+	$(MAKE) --no-print-directory netlist-sim || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory script-tests || status=1; \
+	exit $$status
