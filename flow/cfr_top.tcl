@@ -32,7 +32,7 @@ set signal_wire_layer M6
 set place_density_margin 0.6
 set timing_driven_placement 1
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
-set detail_max_displacement {80 80}
+set detail_max_displacement {150 150}
 
 # Hardened blocks inside this level, as placed and abstracted
 set block_dir [file normalize [file join $::env(FLOW_DIR) .. build cfr_slice]]
