@@ -20,7 +20,9 @@ set ring_reference [at_mean_arrival ring_clk]
 # Samples in, north edge
 set sample_in [get_ports {in_iq[*] in_valid in_first}]
 set_input_delay {*}$clk_reference -max 660 $sample_in
-set_input_delay {*}$clk_reference -min 0 $sample_in
+# The top holds each sample input at least 40 ps after the clock with its port buffer and the hold
+# buffers in its north strip and channels, since one slice netlist serves all four rows.
+set_input_delay {*}$clk_reference -min 40 $sample_in
 
 # Samples out, south edge
 set sample_out [get_ports {out_iq[*] out_valid out_first}]
@@ -35,7 +37,8 @@ set_output_delay {*}$clk_reference -min 0 $candidate
 # Broadcast and slot strobe
 set from_station [get_ports {beam[*] slot_sync[*]}]
 set_input_delay {*}$clk_reference -max 350 $from_station
-set_input_delay {*}$clk_reference -min 0 $from_station
+# The row station's register and its wire take at least 20 ps at FF.
+set_input_delay {*}$clk_reference -min 20 $from_station
 
 # Scan chains 0 to 2, idle here
 set scan_in_clk [get_ports {scan_in[0] scan_in[1] scan_in[2]}]

@@ -342,6 +342,24 @@ west edge and follows the ring. The clock gates of the lanes, the projection
 and the beam multiply sit at the roots of their branches, and the candidate
 register is clocked from the ungated tree.
 
+The slice's ``clk`` tree is built from its pin with LVT buffers (BUFx4, BUFx8
+and BUFx12f) and sink clustering. It has one ungated branch and five gated
+ones, each behind its clock gate: the projection (1,102 registers), the beam
+multiply (720), each lane (854 each) and the shared P1 multiplier (229). The
+ten SRAM clock pins are taken off the net before the tree is built and hung
+on the nearest leaf of the register tree afterwards (the kernel SRAMs on their
+lane's gated branch), with that leaf's buffer raised to BUFx12f, so that the
+SRAMs are clocked with their registers and not from a separate macro tree
+ahead of them. ``ring_clk`` has a tree of its own for the 275 registers of
+the ring node. The tree is modelled on M5 wires.
+
+The slice's insertion delay from its ``clk`` pin is 221 to 295 ps at SS and
+144 to 211 ps at FF (slice views written from the clock-tree database of
+slice run 5). Its Liberty view carries these as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path``, and the top's tree
+builder uses them to balance each slice's ``clk`` pin against the spine's
+registers.
+
 Sizes and area
 --------------
 
@@ -496,6 +514,11 @@ above the notch at y = 139 µm.
      - 450 ps each way
      - no data in this mode; the top keeps 100 ps at its ports and about 300 ps of wire
      - 339 ps
+
+Hold budgets are set the same way. A sample input arrives at least 40 ps after the mean clock
+arrival, because the top puts hold buffers in its north strip and channels rather than in the
+slice, and ``beam`` and ``slot_sync`` at least 20 ps after it, the row station's
+clock-to-output and wire at FF. Every other input may change right at the clock.
 
 In scan shift both clocks run at 100 MHz and every top port has 5 ns. The slice takes 5.5 ns
 on ports that meet a top port (samples, scan, resets), 5.0 ns on the loop ports and the

@@ -33,10 +33,11 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Samples in, north edge: 330 ps at the top port, up to 300 ps of repeated M7 from the north
 # edge to row 0 of the measured floorplan, and 30 ps for the clock offset between the levels.
 # Every sample input goes straight into a register at the slice's north edge.
+# The top guarantees at least 40 ps after the clock, with hold buffers in its north strip and channels.
 [[timing.port]]
 name = ["in_iq", "in_valid", "in_first"]
 modes = ["func"]
-input_ns = [0.0, 0.66]
+input_ns = [0.04, 0.66]
 
 # Samples out, south edge: 370 ps at the top port, up to 250 ps of repeated M7 from W3 to the
 # south edge, and 30 ps of clock offset.
@@ -51,10 +52,11 @@ name = ["candidate"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
+# The station's register and its wire take at least 20 ps at FF.
 [[timing.port]]
 name = ["beam", "slot_sync"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.02, 0.35]
 
 # Scan ports carry no data in this mode
 [[timing.port]]
