@@ -53,7 +53,7 @@ endef
 
 COMMON := $(call hashed,flow/common.tcl flow/load.tcl flow/$(LEVEL).tcl)
 
-.PHONY: synth floorplan pdn global-place place cts global-route route final gds views abstract ci-place check clean FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route eco final gds views abstract ci-place check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -63,6 +63,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
@@ -119,9 +120,16 @@ $(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(COMMON) $(call hashed,flow/glo
 $(BUILD)/7_route.odb: $(BUILD)/7_global_route.odb $(COMMON) $(call hashed,flow/detail_route.tcl)
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,7_route)
 
+# Timing ECO on the extracted routed database
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/extract.tcl)
+	$(call run_stage,EXTRACT_SOURCE=7_route $(OPENROAD) flow/extract.tcl,7_extract)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(COMMON) $(call hashed,flow/eco.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,7_eco)
+
 # Fill, netlist, DEF, SPEF and timing on extracted parasitics
 FINAL_VIEWS := $(foreach view,odb def v spef sdc,$(BUILD)/8_final.$(view))
-$(FINAL_VIEWS) &: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/finish.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+$(FINAL_VIEWS) &: $(BUILD)/7_eco.odb $(COMMON) $(call hashed,flow/finish.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,8_final)
 
 # Stream out with KLayout

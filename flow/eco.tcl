@@ -1,0 +1,70 @@
+# Timing ECO on the routed database
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+read_physical_views
+set corners {SS FF}
+load_checkpoint $build_dir/7_route.odb $corners
+set block [ord::get_db_block]
+set spef $build_dir/7_route.spef
+
+# Constrain on the extracted wires
+# The SPEF is read again after the SDC, because a load set after the first read is timed wrongly until then.
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+enable_signoff_checks
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+set_dont_use $repair_dont_use_cells
+report_corner_timing $corners $build_dir/7_eco_before.rpt
+
+# Note every instance and its place, to find what the repair adds or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# Repair on the extracted wires
+# Setup is protected, so hold endpoints whose fix would cost setup stay in the report.
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement -max_displacement $detail_max_displacement
+check_placement -verbose
+global_connect
+
+# Reroute the nets of every added, resized or moved cell
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+puts "ECO: $changed cells added, resized or moved"
+global_route -end_incremental -congestion_report_file $build_dir/7_eco_congestion.rpt
+detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "ECO: some nets are not routed"
+}
+check_slvt_share $slvt_limit
+report_design_area
+
+write_checkpoint 7_eco
