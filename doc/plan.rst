@@ -365,8 +365,8 @@ Sizes and area
 
 The plan sized the slice from about 3,500 scan flip-flops at 0.36 µm², the
 other cells at 0.09 µm² and 1,090 µm² of macros, at 53% utilization with 20%
-margin, which gave about 95 x 95 µm. The first syntheses replaced these
-figures as follows (records in the runs folder).
+margin, which gave about 95 x 95 µm. The syntheses of the current RTL
+replaced these figures as follows (records in the runs folder).
 
 .. list-table::
    :header-rows: 1
@@ -378,32 +378,32 @@ figures as follows (records in the runs folder).
      - Run
    * - Slice cells after synthesis
      - 29,000
-     - 72,597
-     - slice synthesis 2
+     - 71,363
+     - slice run 5
    * - Slice flip-flops
      - 3,500
-     - 6,100
-     - slice synthesis 2
+     - 6,901
+     - slice run 5
    * - Slice cell area with macros
      - 
-     - 9,991 µm²
-     - slice synthesis 2
+     - 10,728 µm²
+     - slice run 5
    * - Slice outline at 53%
      - 95 x 95 µm
-     - 154.2 x 155.5 µm
-     - slice placement 1
+     - 145.152 x 144.720 µm
+     - slice run 5
    * - Spine cells (the top's own logic)
      - 14,000
-     - 21,462
-     - top synthesis 1
+     - 23,555
+     - top run 5
    * - Top outline (bounding box of the L)
      - 301 x 416 µm
-     - 432.0 x 617.8 µm
-     - top floorplan 1
+     - 435.456 x 617.760 µm
+     - top run 5
    * - Notch in the south-east corner
      - 75 x 139 µm
-     - 108.2 x 205.2 µm
-     - top floorplan 1
+     - 109.080 x 205.200 µm
+     - top run 5
 
 The slice is about 2.5 times its planned count. Its multipliers dominate:
 each kernel lane's P2 product, the shared P1 product, the detector's
