@@ -228,13 +228,29 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Block the bay above the notch
+# Cut the rows of the bay above the notch
 # Only the repeaters and port buffers of the E2 and E3 outputs belong there, in strips along the east
-# column and along the notch edge. Left open, the bay drew thousands of the spine's cells 100 to
-# 250 um away from the spine.
-set bay_left [expr {$notch_x + $strip_x}]
-set bay_bottom [expr {$notch_y + $strip_y}]
-create_blockage -region [list $bay_left $bay_bottom $die_width $die_height]
-puts [format "Floorplan: bay blocked from x %.3f and y %.3f" $bay_left $bay_bottom]
+# column and along the notch edge. Left with rows, the bay drew thousands of the spine's cells 100 to
+# 250 um away from the spine. Rows are cut rather than blocked, so that no tap cell lands there.
+set bay_left [expr {round(($notch_x + $strip_x) * $dbu)}]
+set bay_bottom [expr {round(($notch_y + $strip_y) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bay_bottom || [$box xMax] <= $bay_left} {
+        continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set sites [expr {($bay_left - $x) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    incr cut
+}
+puts [format "Floorplan: %d rows of the bay cut at x %.3f above y %.3f" $cut \
+    [expr {double($bay_left) / $dbu}] [expr {double($bay_bottom) / $dbu}]]
 
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
