@@ -126,7 +126,7 @@ global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
+free_test_inputs
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 enable_signoff_checks

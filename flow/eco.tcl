@@ -16,7 +16,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
+free_test_inputs
 set_propagated_clock [all_clocks]
 enable_signoff_checks
 foreach corner $corners {

@@ -8,7 +8,7 @@ set corners {SS FF}
 load_checkpoint $build_dir/6_cts.odb $corners
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
+free_test_inputs
 set_propagated_clock [all_clocks]
 enable_signoff_checks
 set_dont_use $repair_dont_use_cells

@@ -74,13 +74,15 @@ proc read_constraints {} {
     }
 }
 
-# Free scan_en for repair, so that its net is buffered and the scan paths of both modes get hold
-# repair. Its own paths stay untimed, because sign-off holds it constant in every mode.
-proc free_scan_enable {} {
-    set scan_enable [get_ports -quiet scan_en]
-    if {[llength $scan_enable] > 0} {
-        unset_case_analysis $scan_enable
-        set_false_path -from $scan_enable
+# Free the test inputs for repair, so that their nets are buffered and the scan paths of both modes
+# get hold repair. Their own paths stay untimed, because sign-off holds them constant in every mode.
+proc free_test_inputs {} {
+    foreach name {scan_en scan_mode} {
+        set port [get_ports -quiet $name]
+        if {[llength $port] > 0} {
+            unset_case_analysis $port
+            set_false_path -from $port
+        }
     }
 }
 

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/checks.tcl
 read_physical_views
 load_checkpoint $build_dir/4_global_place.odb SS
 read_constraints
-free_scan_enable
+free_test_inputs
 set_dont_use $repair_dont_use_cells
 estimate_parasitics -placement
 
