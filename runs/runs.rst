@@ -127,6 +127,15 @@ them exist.
      -
      -
      - 29,029 cells
+   * - top placement 5
+     - top
+     - detailed placement
+     - +1.2
+     - 0
+     -
+     -
+     -
+     - 26,700 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the
