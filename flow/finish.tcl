@@ -9,8 +9,12 @@ load_checkpoint $build_dir/7_eco.odb $corners
 
 # Fill the rows
 # Decap cells are left out, because placed after routing they can break spacing to the wires.
-set fill_vt $vt_suffix([lindex $vt_list 0])
-filler_placement [list FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt]
+# The placer matches each filler to its neighbours' implant, so every Vt gets its own.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_$vt_suffix($vt) FILLERxp5_ASAP7_75t_$vt_suffix($vt)
+}
+filler_placement $fillers
 check_placement -verbose
 set fill_count 0
 foreach inst [[ord::get_db_block] getInsts] {
