@@ -25,6 +25,13 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The window tag travels with the broadcast for the spine, and the lanes find a pulse's period
+# from their own period counter, so the slice leaves that bit unread.
+[[allow]]
+what = "unread_input"
+names = ["beam[197]"]
+reason = "the broadcast's tag bit is not needed in the slice, whose lanes count periods locally"
+
 # Port budgets
 # Derived for all eight placed contexts in the specification (Reserved-beam peak canceller, Port
 # budgets): the slowest context of each interface, row 0 for samples in and W3 for samples out,
