@@ -78,7 +78,12 @@ output_ns = [0.0, 0.45]
 
 # Shift: half the 100 MHz period at the top, plus the top-level wire to the slice
 [[timing.port]]
-name = ["in_iq", "in_valid", "in_first", "rst_n", "ring_rst_n", "scan_in"]
+name = ["in_iq", "in_valid", "in_first"]
+modes = ["shift"]
+input_ns = [0.04, 5.5]
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n", "scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 
