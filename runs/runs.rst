@@ -136,6 +136,24 @@ them exist.
      -
      -
      - 26,700 cells
+   * - slice run 5
+     - slice
+     - GDS, sign-off
+     - −1.8
+     - −3.3
+     - 0 (SS and FF)
+     - 0
+     - 0
+     - 11,667 µm², 57%
+   * - top run 5
+     - top
+     - global route, stopped
+     - −98.3 (clock tree)
+     - −771
+     - 0 (SS and FF)
+     - not converged
+     -
+     - 26,700 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

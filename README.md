@@ -1,68 +1,83 @@
 # Reserved-beam peak canceller
 
 This repository holds the peak canceller of a 64T64R massive-MIMO radio unit,
-from RTL to placed layout in ASAP7 at 1,228.8 MHz. The block cuts the peaks
-of the 64 antenna streams with pulses that carry energy only in the reserved
-beams and resource elements. It is built as eight hardened antenna slices
+from RTL to layout in ASAP7 at 1,228.8 MHz. The block cuts the peaks of the
+64 antenna streams with pulses that carry energy only in the reserved beams
+and resource elements. It is built as eight hardened antenna slices
 (`cfr_slice`, eight antennas each) placed as mirrored pairs around a spine in
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Placed antenna slice](runs/slice_place_2.png)
+![Routed antenna slice](runs/slice_run_5.png)
 
-The design is **not signed off**. This state is the trial netlist: both
-levels synthesize at full size and are placed on their floorplans, and the
-benches pass on the RTL. Clock trees, routing, GDS and the whole sign-off
-come next.
+The design is **not signed off**. This state is the first full pass of the
+slice and the start of the top's: the slice is routed to GDS and has been
+through a whole `signoff run` (SIGNOFF FAIL, see *Open*), and the top is
+placed with its clock tree built, but its global route did not converge.
+The RTL is not frozen yet, because the four-state simulation asks for one
+more change.
 
 ## Targets and results
 
+Figures come from the runs named in the last column, recorded in `runs/`, on
+the commits given there. Timing is at SS with 5% derates and 25 ps setup
+uncertainty. Figures that rest on the SRAMs' typical-only view are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, slice after placement | WNS no worse than −41 ps | WNS −64.4 ps, TNS −718 ps | slice placement 2 |
-| Main clock at SS, top after placement | WNS no worse than −41 ps | −415.6 ps, on the sample inputs to row 0; the spine's own slack not yet read | top placement 2 |
-| Slice cells (plan) | about 29,000 | 70,737 | slice placement 2 |
-| Spine cells (plan) | about 14,000 | 21,462 | top synthesis 1 |
-| SLVT share, slice | at most 28% | 17.5% | slice placement 2 |
-| Slice utilization | 53% | 52.8% (floorplan), 55% placed | slice placement 2 |
-| Samples per 1,000 cycles, slice | at least 800 | 800 | slice bench, workload |
-| Samples per 1,000 cycles, top | at least 6,400 | 6,400 | top bench, workload |
-| Pulses per 1,000 sample periods | at least 41 | 60.6 (bench), 69.4 (model) | top bench, workload |
-| Loop round trip | at most 10 cycles, equal for all slices | 8 cycles in the RTL; a later broadcast is ignored and would fail the top bench | top bench |
-| Sample latency | equal on all 64 antennas | 324 cycles on all 64 in the RTL | top bench, every run |
-| Mutants caught, slice | 26 of 30 and 14 of 20 in control | 29 of 30 and 18 of 20 | signoff mutants on commit bc1c2fe |
-| Mutants caught, top | 26 of 30 and 14 of 20 in control | 27 of 30 and 19 of 20 | signoff mutants on commit bc1c2fe |
+| Main clock, slice after placement | WNS no worse than −41 ps | −26.4 ps | slice run 5 |
+| Main clock, slice routed, extracted | setup and hold met at SS and FF | setup −1.8 ps at SS (2 endpoints), hold met at SS and FF in func | slice sign-off 1 |
+| Main clock, spine after placement | WNS no worse than −41 ps | +1.2 ps (all top paths) | top placement 5 |
+| Main clock, top after clock tree | met | −98.3 ps (W3 sample output to the south port) | top run 5 |
+| Slice routing | no DRC marker | 0 markers, 0 antenna violations; signoff drc, lvs and routing pass | slice run 5, slice sign-off 1 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 1.81% VDD, 1.83% VSS at 59 mW | slice sign-off 1 |
+| Slice utilization | 53% | 52.8% at the floorplan, 57% routed | slice run 5 |
+| SLVT share | at most 28% at each level | slice 23.1%, top 17.7% | slice run 5, top placement 5 |
+| Channels between slice rows | at most 12 µm | 8.64 µm | top placement 5 |
+| Slice cells (plan) | about 29,000 | 71,363 | slice run 5 |
+| Spine cells (plan) | about 14,000 | 23,555 | top run 5 |
+| Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload |
+| Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed slice in the synthesized top |
+| Sample latency | equal on all 64 antennas, as specified (324) | 324 on all 64 | netlist simulation, routed slice in the synthesized top |
+| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 27 and 19 | signoff mutants |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the placed top | scan shift simulation |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics |
-
-Each run is described in `runs/`. Figures that rest on the SRAMs' typical
-view are estimates.
 
 ## What is closed and what is open
 
-Closed in this state:
+Closed:
 
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
-  the review table (`doc/design_review.rst`) and the bus plan
-  (`doc/bus_plan.rst`).
-- A bit-exact reference model (`model/`) that writes every bench vector into
-  `tests/cases/` (`python3 model/gen_vectors.py` rebuilds them exactly).
-- The RTL of both levels at full size, and a bench for each level whose runs
-  all pass.
-- Constraints by level and mode, the sign-off configurations, and the flow
-  from synthesis to placement for both levels.
+- The specification, interface, review table and bus plan in `doc/`, and
+  the bit-exact model in `model/`, which writes every bench vector.
+- The RTL of both levels at full size, benches whose runs all pass, mutants
+  and coverage in CI.
+- Constraints by level and mode, with the one rebudget of the sample ports
+  (660 ps in, 650 ps out, hold 40 ps in), recorded in the specification and
+  in `signoff/cfr_slice.toml`.
+- The flow for both levels, one script a stage: synthesis, floorplan, power
+  grid, placement, clock tree, global and detailed routing, a timing ECO on
+  the routed database, fill, extraction and GDS, and the hand-off views.
+- Placed timing within 5% of the period at SS for the slice and the spine.
 
-Open, with their figures, in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-- Placed timing of the slice at SS misses the 5% target by 23 ps
-  (placement 2). The worst paths start at the `in_first` port and run
-  through the units' phase logic.
-- The top's placed timing: the sample inputs miss by up to 415.6 ps to
-  row 0, because the port budgets assume the planned slice size.
-- The slice is about 2.5 times its planned cell count, so it is about
-  150 µm square instead of 95 µm, and the port budgets were derived for the
-  planned size.
-- Clock trees, routing, GDS, abstracts from the routed slice, flat timing,
-  netlist simulations and the whole sign-off.
+- The slice's sign-off items that the first whole run left open (slice
+  sign-off 1): setup misses by 1.8 ps at SS, the 68 feedthrough ports have no
+  buffer, one clock pin has 69.8 ps of slew at TT (limit 60), and the static
+  IR drop is 1.8% against the slice's 0.5% share. Shift-mode hold and
+  removal failed before the shift SDC was corrected and have not been judged
+  again.
+- The top's global route, which did not converge, then its detailed
+  routing, ECO, GDS and sign-off run. The W3 sample outputs miss by 98 ps
+  after the clock tree, on an unrepeated M7 run over three slices.
+- Flat timing across both levels, the netlist simulations and the scan shift
+  on the routed netlists.
+- The four-state simulation: `candidate[214]` goes unknown after reset at
+  both levels, because the P1 tap register `first_tap` has no reset and an
+  unknown tap times a zero coefficient stays unknown in gates. The fix is a
+  reset on that register, which is the last RTL change before the freeze.
 
 ## Test
 
@@ -70,8 +85,8 @@ Open, with their figures, in `signoff/pending`:
 make check
 ```
 
-`.ci/run` calls this command. It runs `signoff lock`, the design and bench
-checks and the mutants of both levels, the flow of `cfr_slice` through
+`.ci/run` calls this command. It runs `signoff lock`, the design, bench,
+coverage and mutant checks of both levels, the flow of `cfr_slice` through
 global placement with its gate, `signoff run --early` on both levels and the
 floorplan check (with a damaged database that it must reject). It prints
 `N passed, M failed` last.
@@ -79,32 +94,45 @@ floorplan check (with a damaged database that it must reject). It prints
 ## Build
 
 ```
-make synth LEVEL=cfr_slice        # Yosys, build/cfr_slice/1_synth.v
-make place LEVEL=cfr_slice        # floorplan, power grid, placement
-make abstract LEVEL=cfr_slice     # LEF and Liberty of the placed slice
-make place LEVEL=cfr_top          # the top on the slice's abstract
+make gds LEVEL=cfr_slice          # slice to build/cfr_slice/8_final.gds
+make views LEVEL=cfr_slice        # GDS, LEF, Liberty, netlist, SPEF and SDC in build/cfr_slice/handoff
+make gds LEVEL=cfr_top            # the top on the routed slice's views
+make signoff                      # both levels, the sign-off command at each and the project's scripts
 ```
 
-`build/` holds every result and can be a link to a cache folder. Each stage
-writes a checkpoint database and reruns only when the content of its inputs
-changes.
+The stages can also be run one at a time (`synth`, `floorplan`, `pdn`,
+`global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`,
+`gds`), with `THREADS` pinning the thread count (8 by default). `build/`
+holds every result and can be a link to a cache folder. Each stage writes a
+checkpoint database and reruns only when the content of its inputs changes.
+
+The project's own checks, which `make signoff` also runs:
+
+| Target | What it does |
+|---|---|
+| `make scan-sim LEVEL=...` | shifts a pattern through every scan chain of the netlist |
+| `make four-state` | four-state Icarus simulation of the gate netlists, no control output unknown after reset |
+| `make targets LEVEL=...` | utilization, SLVT share, channel widths and outline against the specification |
+| `make netlist-sim` | loop round trip and the 64 sample latencies in the top's netlist |
+| `make flat-timing` | both levels flat with extracted parasitics, at SS and FF in both modes |
+| `make script-tests` | each of these on a damaged input, where it must fail |
 
 ## Tools
 
 The flow needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, together with Yosys with `read_slang`, OpenROAD and
-OpenSTA, Verilator 5, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). Only
-SIGNOFF PASS counts as signed off.
+OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with NumPy, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default
+`/opt/orfs/flow`). Only SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Benches of both levels and the SRAM simulation models |
+| `tb/` | Benches of both levels, the netlist latency bench and the SRAM simulation models |
 | `model/` | Reference model and vector generator |
-| `tests/cases/` | Vectors written by the model, and the floorplan check's damaged case |
+| `tests/cases/` | Vectors written by the model, and the damaged cases of the project's checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
