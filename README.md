@@ -49,7 +49,8 @@ uncertainty. Figures that rest on the SRAMs' typical-only view are estimates.
 
 Closed:
 
-- The specification, interface, review table and bus plan in `doc/`, and
+- The specification, interface, review table, bus plan and integration
+  notes in `doc/`, and
   the bit-exact model in `model/`, which writes every bench vector.
 - The RTL of both levels at full size, benches whose runs all pass, mutants
   and coverage in CI.
@@ -137,5 +138,5 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `scripts/` | Project checks |
-| `doc/` | Specification, interface, review table, bus plan |
+| `doc/` | Specification, interface, review table, bus plan, integration notes |
 | `runs/` | Table of runs, run records and layout pictures |
