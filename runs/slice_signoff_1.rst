@@ -59,7 +59,9 @@ Follow-up
   themselves, and is now listed under ``[[allow]]`` with that reason.
 - The shift SDC now gives the sample inputs the same 40 ps hold budget as
   the functional one and takes hold and removal off the static reset pins.
-  These two edits have not been judged on the layout yet.
+  A rerun of ``--only slack,structure`` on the same layout with commit
+  62e1430 passes structure, and slack then misses only the functional setup
+  of 1.8 ps (hold slack +5.5 ps at worst, in every mode and corner).
 - The feedthrough needs a buffer at each end, in the RTL or the flow, which
   changes the slice and waits for the next pass.
 - The IR drop is 3.6 times the slice's share. The macros' estimated

@@ -68,8 +68,7 @@ Open, each with its figure in `signoff/pending`:
   sign-off 1): setup misses by 1.8 ps at SS, the 68 feedthrough ports have no
   buffer, one clock pin has 69.8 ps of slew at TT (limit 60), and the static
   IR drop is 1.8% against the slice's 0.5% share. Shift-mode hold and
-  removal failed before the shift SDC was corrected and have not been judged
-  again.
+  removal, which failed in that run, pass on the corrected shift SDC.
 - The top's global route, which did not converge, then its detailed
   routing, ECO, GDS and sign-off run. The W3 sample outputs miss by 98 ps
   after the clock tree, on an unrepeated M7 run over three slices.
