@@ -147,11 +147,11 @@ them exist.
      - 11,667 µm², 57%
    * - top run 5
      - top
-     - global route, stopped
+     - global route, congested
      - −98.3 (clock tree)
      - −771
      - 0 (SS and FF)
-     - not converged
+     - 2,849 edges
      -
      - 26,700 cells
 

@@ -3,8 +3,8 @@ Top run 5
 
 The clock tree and global route of ``cfr_top`` on top placement 5, with the
 flow of commit 4968776, against the slice's views written from the
-clock-tree database of slice run 5. The run was stopped in global routing,
-so there is no new layout picture (top placement 5 has one).
+clock-tree database of slice run 5. The run ended in global routing, so
+there is no new layout picture (top placement 5 has one).
 
 Tool lines
 ----------
@@ -19,7 +19,10 @@ Tool lines
    Timing FF setup: wns -16.3 tns -16.3
    Timing FF hold: wns 0.0 tns 0.0
    [INFO GRT-0101] Running extra iterations to remove overflow.
-   [INFO GRT-0102] Start extra iteration 40/50
+   M2   2373413   239790   10.10%   2 / 0 / 731
+   M3   2782278   573065   20.60%   0 / 5 / 2064
+   M4   2099127   227926   10.86%   1 / 0 / 54
+   [ERROR GRT-0116] Global routing finished with congestion.
 
 Diagnosis
 ---------
@@ -34,18 +37,22 @@ path runs through a BUFx24 and then one BUFx16f that drives 204 ps of M7 over
 W2, W1 and W0 to the port buffer in the south strip, with no repeater in the
 channels, although the bus plan puts one in each.
 
-Global routing did not converge. After 40 of its 50 extra iterations it was
-still removing overflow, and the run was stopped at the end of the session.
-The congestion has not been located yet, and the report that the router
-writes on completion was not reached.
+Global routing did not converge. After all 50 extra iterations (82 minutes
+in all) it stopped with 2,849 overflowed edges (``GRT-0116``), 731 on M2,
+2,064 on M3 and 54 on M4, while the layers as a whole are only 12.5% used.
+The congestion report places them in x = 300 to 350 µm, y = 0 to 150 µm,
+along the outer edge of E0, which faces the notch. The overflowed nets join
+the unused ``through_east_in`` pins of E0 to their tie cells: the outer edge
+of an east slice in rows 0 and 1 lies on the notch's edge of the die, and
+there is no routing room between its pins and the die boundary.
 
 Fix
 ---
 
-Not made in this run. The next run needs the congestion map of a completed
-global route (with ``-allow_congestion``) to find where the spine or the
-channels run short, and repeaters placed in the channels on the south-bound
-sample outputs.
+Not made in this run. The next floorplan needs a routing strip between the
+outer edge of E0 and E1 and the notch (or the unused feedthrough inputs tied
+inside the slice), and repeaters in the channels on the south-bound sample
+outputs.
 
 Figures
 -------
@@ -65,6 +72,6 @@ Figures
    * - WNS hold at FF
      -
      - 0 ps
-   * - Global route
+   * - Global route overflow
      -
-     - overflow, stopped
+     - 2,849 edges

@@ -69,8 +69,9 @@ Open, each with its figure in `signoff/pending`:
   buffer, one clock pin has 69.8 ps of slew at TT (limit 60), and the static
   IR drop is 1.8% against the slice's 0.5% share. Shift-mode hold and
   removal, which failed in that run, pass on the corrected shift SDC.
-- The top's global route, which did not converge, then its detailed
-  routing, ECO, GDS and sign-off run. The W3 sample outputs miss by 98 ps
+- The top's global route, which ended with 2,849 overflowed edges along the
+  outer edge of E0, where unused feedthrough pins face the notch edge of the
+  die, then its detailed routing, ECO, GDS and sign-off run. The W3 sample outputs miss by 98 ps
   after the clock tree, on an unrepeated M7 run over three slices.
 - Flat timing across both levels, the netlist simulations and the scan shift
   on the routed netlists.
