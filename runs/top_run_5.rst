@@ -42,9 +42,10 @@ in all) it stopped with 2,849 overflowed edges (``GRT-0116``), 731 on M2,
 2,064 on M3 and 54 on M4, while the layers as a whole are only 12.5% used.
 The congestion report places them in x = 300 to 350 µm, y = 0 to 150 µm,
 along the outer edge of E0, which faces the notch. The overflowed nets join
-the unused ``through_east_in`` pins of E0 to their tie cells: the outer edge
-of an east slice in rows 0 and 1 lies on the notch's edge of the die, and
-there is no routing room between its pins and the die boundary.
+the unused ``through_east_in`` pins of E0 to their tie cells. E0's outer
+edge lies on the notch's edge of the die, so the likely cause is that there
+is no routing room between those pins and the die boundary. This was read
+from the report's places and nets and not checked further.
 
 Fix
 ---
