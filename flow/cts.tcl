@@ -18,7 +18,9 @@ set registers [dict create]
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     dict set clock_nets [$iterm getNet] 1
-    dict set registers [$iterm getInst] 1
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set registers [$iterm getInst] 1
+    }
 }
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -85,36 +87,50 @@ proc register_leaf_nets {root registers} {
     return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own clock's register tree
-# An SRAM clock pin loads 25 fF, so its leaf buffer is raised to the root buffer's size to keep the clock slew.
+# Give each SRAM a buffer of its own beside the nearest leaf of its clock's register tree
+# The buffer hangs from the same net as that leaf, so the SRAM is clocked with its flops, while
+# the SRAM's 25 fF for each clock pin stays off the register leaves, whose clock slew it would spoil.
 set strong_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set sram_nets [dict create]
 foreach entry $sram_clock_pins {
     lassign $entry iterm root
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach net [register_leaf_nets $root $registers] {
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                lassign [[$candidate getInst] getLocation] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_driver [$candidate getInst]
-                    set best_distance $distance
+    set key [list [$iterm getInst] $root]
+    if {![dict exists $sram_nets $key]} {
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set leaf ""
+        set best_distance 0
+        foreach net [register_leaf_nets $root $registers] {
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    lassign [[$candidate getInst] getLocation] x y
+                    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    if {$leaf eq "" || $distance < $best_distance} {
+                        set leaf [$candidate getInst]
+                        set best_distance $distance
+                    }
                 }
             }
         }
+        if {$leaf eq ""} {
+            error "Clock: no register leaf below [$root getName] for [[$iterm getInst] getName]"
+        }
+
+        # Place the new buffer on the leaf's spot, to be legalized below
+        set index [dict size $sram_nets]
+        set buffer [odb::dbInst_create $block $strong_buffer clkbuf_sram_$index]
+        $buffer setLocation {*}[$leaf getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        dict set sram_nets $key $net
+        puts [format "Clock: %s beside %s, %.1f um from %s" [$buffer getName] [$leaf getName] \
+            [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [[$iterm getInst] getName]]
     }
-    if {$best eq ""} {
-        error "Clock: no register leaf below [$root getName] for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    $best_driver swapMaster $strong_buffer
-    puts [format "Clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    $iterm connect [dict get $sram_nets $key]
 }
 
 # Legalize the tree buffers
