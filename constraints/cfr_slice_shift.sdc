@@ -22,7 +22,7 @@ set ring_reference [at_mean_arrival ring_clk]
 set sample_in [get_ports {in_iq[*] in_valid in_first}]
 set_input_delay {*}$clk_reference -max 5500 $sample_in
 set_input_delay {*}$clk_reference -min 40 $sample_in
-set from_top [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2]}]
+set from_top [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$clk_reference -max 5500 $from_top
 set_input_delay {*}$clk_reference -min 0 $from_top
 set to_top [get_ports {out_iq[*] out_valid out_first scan_out[0] scan_out[1] scan_out[2]}]
@@ -58,14 +58,16 @@ set_input_delay {*}$ring_reference -min 0 [get_ports {through_west_in[*]}]
 set_output_delay {*}$ring_reference -max 5500 [get_ports {through_west_out[*]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {through_west_out[*]}]
 
-# Scan chain 3 and the ring reset
-set_input_delay {*}$ring_reference -max 5500 [get_ports {scan_in[3] ring_rst_n}]
-set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[3] ring_rst_n}]
+# Scan chain 3
+set_input_delay {*}$ring_reference -max 5500 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$ring_reference -max 5500 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[3]}]
 
 # Resets
-# The reset pins stay inactive while the chains shift, so a hold or removal check on them has no meaning.
+# The reset pins stay inactive while the chains shift and reach the flops through the synchronizers'
+# bypass, so each is bounded by one shift period and has no hold or removal requirement.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk

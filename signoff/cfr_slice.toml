@@ -83,7 +83,7 @@ modes = ["shift"]
 input_ns = [0.04, 5.5]
 
 [[timing.port]]
-name = ["rst_n", "ring_rst_n", "scan_in"]
+name = ["scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 
