@@ -86,6 +86,11 @@ opt_clean -purge
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 opt_clean -purge
 
+# Buffer wires that join two ports
+# The slice's feedthroughs would otherwise be bare wires from input to output
+# pin, and every port must meet a cell.
+insbuf -buf $port_buffer_cell A Y
+
 # Check and write
 tee -o $out_dir/1_synth_check.txt check
 check -assert -mapped

@@ -259,7 +259,6 @@ module cfr_ring_node #(
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             count <= 3'd0;
-            request <= 1'b0;
             waiting <= 1'b0;
             dropped <= 8'd0;
         end else begin
@@ -268,17 +267,28 @@ module cfr_ring_node #(
             // reset. A head it did answer is taken as done, not dropped.
             if (!clk_ok_seen) begin
                 count <= 3'd0;
-                request <= ack_seen;
                 waiting <= 1'b0;
             end else begin
                 count <= kept + {2'd0, push};
                 if (issue) begin
-                    request <= ~request;
                     waiting <= 1'b1;
                 end else if (pop) begin
                     waiting <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Clear the request toggle one ring cycle after ring_ok falls, never with
+    // it. The clk side then sees the ring reset before the toggle moves, even
+    // when the reset reaches the two flops on different edges.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_ok) begin
+            request <= 1'b0;
+        end else if (!clk_ok_seen) begin
+            request <= ack_seen;
+        end else if (issue) begin
+            request <= ~request;
         end
     end
 

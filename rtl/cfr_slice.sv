@@ -632,7 +632,9 @@ module cfr_slice #(
 
     always_ff @(posedge first_clk) begin
         first_operand <= first_coef_any;
-        if (at_phase_7) begin
+        if (!reset_n) begin
+            first_tap <= '0;
+        end else if (at_phase_7) begin
             first_tap <= first_kernel_any;
         end
     end

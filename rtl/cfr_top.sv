@@ -39,6 +39,10 @@ module cfr_top (
     logic                     spine_in_valid;
     logic [15:0]              spine_out_data;
     logic                     spine_out_valid;
+    logic [255:0]             slice_out_iq;
+    logic [7:0]               slice_out_valid;
+    logic [7:0]               slice_out_first;
+    logic                     output_reset_n;
 
     // Antenna slices
 
@@ -68,9 +72,9 @@ module cfr_top (
             .in_iq            (in_iq[32 * s +: 32]),
             .in_valid         (in_valid[s]),
             .in_first         (in_first[s]),
-            .out_iq           (out_iq[32 * s +: 32]),
-            .out_valid        (out_valid[s]),
-            .out_first        (out_first[s]),
+            .out_iq           (slice_out_iq[32 * s +: 32]),
+            .out_valid        (slice_out_valid[s]),
+            .out_first        (slice_out_first[s]),
             .candidate        (candidates[s]),
             .beam             (beams[s]),
             .slot_sync        (slot_syncs[s]),
@@ -115,6 +119,28 @@ module cfr_top (
         .ring_out_data  (spine_out_data),
         .ring_out_valid (spine_out_valid)
     );
+
+    // Output registers
+    // Every sample output leaves from a register beside its port, so the long
+    // runs from the slices to the south and notch edges get a whole cycle.
+    // The stage is the same on all 64 antennas and adds one cycle to the latency.
+    cfr_reset_sync u_output_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (output_reset_n)
+    );
+
+    always_ff @(posedge clk) begin
+        out_iq <= slice_out_iq;
+        if (!output_reset_n) begin
+            out_valid <= '0;
+            out_first <= '0;
+        end else begin
+            out_valid <= slice_out_valid;
+            out_first <= slice_out_first;
+        end
+    end
 
     // The flow stitches the spine's own chains
     assign scan_out[33:32] = 2'd0;
