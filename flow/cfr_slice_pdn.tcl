@@ -21,4 +21,10 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Fine straps over each SRAM
+# The IR solver feeds an SRAM at its centre through its thin M4 bars, so a strap
+# pair every 1.08 um keeps the nearest M4 to M5 via within half a micron.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram -layers {M5 M6}
+
 pdngen
