@@ -43,8 +43,10 @@ set die_height [expr {2 * $strip_y + 4 * $slice_height + 3 * $channel}]
 
 # L outline
 # The notch in the south-east corner takes a quarter of the width and a third of the height.
-set die_width [snap_up [expr {$array_right / 0.75}] $grid_x]
-set notch_x $array_right
+# A strip as wide as the edge strips lies between E0 and E1 and the notch, for the cells and
+# wires at the outer pins of those two slices.
+set notch_x [expr {$array_right + $strip_x}]
+set die_width [snap_up [expr {$notch_x / 0.75}] $grid_x]
 set notch_y [snap [expr {$die_height / 3.0}] $grid_y]
 set outline [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 puts [format "Floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, spine %.3f um, channel %.3f um" \
@@ -232,7 +234,7 @@ foreach bterm [$block getBTerms] {
 # Only the repeaters and port buffers of the E2 and E3 outputs belong there, in strips along the east
 # column and along the notch edge. Left with rows, the bay drew thousands of the spine's cells 100 to
 # 250 um away from the spine. Rows are cut rather than blocked, so that no tap cell lands there.
-set bay_left [expr {round(($notch_x + $strip_x) * $dbu)}]
+set bay_left [expr {round($notch_x * $dbu)}]
 set bay_bottom [expr {round(($notch_y + $strip_y) * $dbu)}]
 set cut 0
 foreach row [$block getRows] {
