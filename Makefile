@@ -205,7 +205,10 @@ flat-timing:
 SCAN_NETLIST ?= build/$(LEVEL)/8_final.v
 SLICE_NETLIST ?= build/cfr_slice/8_final.v
 TARGETS_DB ?= build/$(LEVEL)/8_final.odb
-.PHONY: scan-sim four-state targets script-tests
+.PHONY: scan-sim four-state targets script-tests probes
+
+probes:
+	bash scripts/probe_checks.sh
 
 scan-sim:
 	THREADS=2 bash scripts/scan_shift.sh $(LEVEL) $(SCAN_NETLIST) $(SLICE_NETLIST)

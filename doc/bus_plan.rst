@@ -6,7 +6,8 @@ edges with nine groups of buses. The slices route up to M6, so a top-level
 wire crosses a slice only on M7, which is vertical. East-west runs use the
 channels between the rows, the edge strips and the spine. The only east-west
 crossing of a slice is the register ring, which passes through the slice's
-feedthrough. No register sits on a sample path.
+feedthrough. Every sample output leaves from a register beside its port,
+and no other register sits on a sample path.
 
 Every length and delay below is an estimate from the planned outline, not
 from placement. You will get the real figures from the placed and extracted
@@ -308,13 +309,16 @@ insertion delay of the launching register may take.
      - 119
 
 A balanced ``clk`` tree from the north port takes about 419 ps, so every
-sample output misses the output budget by 186 ps (W0) to 300 ps (W3) when
-it leaves from the slice's own register. Item 14 of *Design review of the
-peak canceller plan* gives the case and the proposed change: a register per
-sample output beside its port, for all 64 antennas, clocked from a ``clk``
-port on the south edge at the spine. That path then takes 138 + 186 ps and
-keeps 95 ps of slack (18 ps at the notch), and the hop from the W3 slice to
-its strip register keeps about 250 ps.
+sample output would miss the output budget by 186 ps (W0) to 300 ps (W3) if
+it left from the slice's own register with the budget counted from the ideal
+clock. The budgets count from the mean clock arrival at the spine's registers
+instead, and top run 5 still missed by 98.3 ps at SS on the W3 outputs after
+clock tree synthesis. Every sample output therefore leaves from a register
+beside its port, on all 64 antennas (row 25 of *Design review of the peak
+canceller plan*). The register hangs on the balanced ``clk`` tree, so its port
+path takes the 138 ps of the last row of the first table, and the run from the
+slice's pin to the register gets a whole cycle. The latency grows by one cycle
+to 325.
 
 The inputs have room at SS, because the capture clock's insertion adds to
 the 458.8 ps that the input delay leaves (row 0 uses 183 ps). Hold at FF is

@@ -7,7 +7,8 @@ floorplan, budgets across the boundaries and corners, the clock and power
 plans and the design's own hazards. A finding stands only with a failing
 case. Rows 1 to 12 come from the plan before the specification was written,
 and the specification carries their fixes. Rows 13 to 22 come from a reading
-of the specification itself.
+of the specification itself, and rows 23 to 26 from a second reading of the
+plan against the design as built.
 
 Section names in the Fix column are those of *Reserved-beam peak canceller*
 unless *Peak canceller interface* or *Top-level bus plan* is named. The last
@@ -79,7 +80,7 @@ or the first full pass (the routed database with extracted parasitics).
      - Registers on some sample paths break equal latency
      - The first plan put stations in the bay for the east outputs, so 16 antennas left one cycle later than the other 48.
      - Serious
-     - No register on any top-level sample path, and L is counted port to port (*Latency*). Row 14 confirms it against the output budget.
+     - No register on any top-level sample path except one stage beside every output port, the same on all 64 antennas, and L is counted port to port (*Latency*). Row 25 added that stage.
      - Netlist simulation of ``cfr_top`` that measures the latency of all 64 antennas against L.
      - first full pass
    * - 9
@@ -121,7 +122,7 @@ or the first full pass (the routed database with extracted parasitics).
      - The output budget leaves no room for the clock tree
      - At SS a balanced ``clk`` tree from the north port to a slice register takes about 419 ps. The W0 output path takes 186 ps after its clock edge and the W3 path 300 ps, against the 418.8 ps that the 370 ps output delay leaves, so every sample output misses by 186 to 300 ps. Row 8 counted only the wire.
      - Serious
-     - No change. The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in the SDC), so the tree's insertion delay is not charged to the 370 ps. The output path then takes 186 to 300 ps of the 418.8 ps. The registered outputs were rejected because they would add a cycle and 2,176 flops for no gain against this budget.
+     - No change. The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in the SDC), so the tree's insertion delay is not charged to the 370 ps. The output path then takes 186 to 300 ps of the 418.8 ps. The registered outputs were rejected at first because they would add a cycle for no gain against this budget. Top run 5 then missed by 98.3 ps on the W3 outputs after clock tree synthesis, and row 25 adds the registers.
      - Estimate in *Top-level bus plan* now, then ``signoff`` slack at ``cfr_top`` with the built clock tree and extracted parasitics, and the latency simulation of row 8.
      - first full pass
    * - 15
@@ -179,6 +180,34 @@ or the first full pass (the routed database with extracted parasitics).
      - Minor
      - ``ring_rst_n`` clears only the dropped count, and ``rst_n`` clears the refused count and the pulse count (*Clocks and resets*).
      - Slice and top ``+test=reset_ring`` read 0x301 and 0x302 before and after the reset.
+     - trial netlist
+   * - 23
+     - A commit near a slot boundary could switch slices a slot apart
+     - Bank 0 is live and bank 1 loaded. If every node executed the commit, the packet would reach the first and last slice at least 70 ns apart, and a slot boundary in between would leave the late slices on bank 0 for the next 0.5 ms, so all 64 antennas would be cut with the old weights. Separately, because the spine is the first node on the ring, a commit that follows writes too closely executes before those writes reach the slices, and a write that finds its bank live is refused.
+     - Serious
+     - Only the spine executes a commit and sends the live bank with the slot strobe, which the specification already stated. Software leaves at least 32 ring cycles between the last write and the commit (*Slots and banks*, interface *Colliding requests*). The model gives 19 ring cycles as the least that suffices.
+     - Top ``+test=ring_banks`` with 22 commits from 7 cycles before to 5 cycles after the registered ``in_slot``, and four writes to slice 7 followed by a commit 32 ring cycles later. ``scripts/probe_checks.sh`` checks in every top run that all eight slices hold the same live bank and strobe in every cycle. Both were seen to fail on a spine that gives rows 2 and 3 the old bank, and the spacing case on vectors with the writes moved behind the commit.
+     - trial netlist
+   * - 24
+     - A kernel pattern could be rewritten while P2 still reads it
+     - The last pulse of a slot is armed just before the boundary, and its P2 taps are read from the kernel memory until about 32 periods after it. A rule that frees a bank once its last pulse is armed would accept ring writes to that pattern during those periods.
+     - Serious
+     - No change in the design. A bank is busy for eight windows (64 periods) after every change of bank, which covers the P2 reads. The specification now says so (*Slots and banks*).
+     - Slice and top ``+test=ring_banks`` with the last legal pulse of a slot and writes to every tap of the old pattern from the boundary on. Writes in the busy time are refused and counted, the output equals the model, and later writes are accepted. Seen to fail on a ring node that ignores the busy flag.
+     - trial netlist
+   * - 25
+     - The sample outputs cannot meet the 370 ps output delay
+     - From the slice's register, the north-row outputs run some 300 µm over three slices to the south edge behind the slice's clock tree. Top run 5 missed the output budget by 98.3 ps at SS on the W3 outputs after clock tree synthesis, although the budgets count from the mean clock arrival at the spine's registers (row 14).
+     - Serious
+     - One register beside every sample output port of the top, the same for all 64 antennas, on the balanced ``clk`` tree. The latency at the top ports grows by one cycle to 325 (*Latency*, *Floorplan*, *Top-level bus plan*).
+     - Both benches and the netlist latency simulation at 325 cycles, and ``signoff`` slack at ``cfr_top`` after routing.
+     - first full pass
+   * - 26
+     - A ring reset alone could look like a new write on the ``clk`` side
+     - After an odd number of writes, request and acknowledge both rest at 1. When ``ring_rst_n`` clears the request toggle on the same edge as the node's ring status bit, and the reset reaches the two flip-flops one edge apart, the ``clk`` side sees the toggle fall a ring cycle before the status and loads whatever the queue holds.
+     - Serious
+     - The request toggle is cleared one ring cycle after the ring status bit, so the ``clk`` side always sees the reset before the toggle moves (*Ring to clk crossing*). The case as first stated, with the status one ``clk`` cycle late, was already blocked, because a loaded entry executes only while the status is seen.
+     - Slice and top ``+test=reset_ring`` with 12 more ring resets spread over the ``clk`` phase after odd numbers of writes, and in ``scripts/probe_checks.sh`` an assertion that the toggle never falls with the status, with the synchronized status held one or two ``clk`` cycles late. Seen to fail on the earlier ring node (a stale transfer finished at 3 of 12 resets).
      - trial netlist
 
 Of rows 13 to 22, row 16 is already in the specification. Until the named

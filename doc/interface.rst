@@ -423,6 +423,17 @@ Colliding requests
        that register goes to the following boundary.
    * - Two commits before one boundary
      - The later one holds.
+   * - Commit and earlier writes
+     - The commit executes at the spine before writes ahead of it reach the
+       slices. With at least 32 ring cycles from the last word of the last
+       write to the first word of the commit, every write has executed first.
+       With less, a write that executes after its bank has gone live is
+       refused and counted.
+   * - Ring reset and a transfer in flight
+     - The ``clk`` side abandons a transfer that it has not finished when it
+       sees the reset, and returns to idle. A queued write issued on the ring
+       edge at which the reset takes effect may still execute whole. A ring
+       reset never makes a node execute a stale or repeated entry.
    * - Ring write and status read
      - The order is free. A status read returns a value at most three ring
        cycles old.

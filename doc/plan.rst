@@ -61,13 +61,20 @@ adding it would grow the peak.
 Latency
 ~~~~~~~
 
-A sample on ``in_iq`` in cycle c leaves on ``out_iq`` in cycle c + L with
-L = 10 D + 4 = 324 cycles. ``out_valid`` and ``out_first`` in cycle c + L
-equal ``in_valid`` and ``in_first`` in cycle c. L is the same for all 64
-antennas, counted at the top ports and at the slice ports alike, because the
-top has no register on any sample path and every slice is the same netlist.
-After ``rst_n`` is released, ``out_valid`` stays low until the first sample
-that entered after the release reaches the output.
+A sample on the top's ``in_iq`` in cycle c leaves on the top's ``out_iq`` in
+cycle c + L with L = 10 D + 5 = 325 cycles. ``out_valid`` and ``out_first``
+in cycle c + L equal ``in_valid`` and ``in_first`` in cycle c. At the slice's
+own ports the latency is 10 D + 4 = 324 cycles, and the top adds one register
+stage beside every sample output port. The top has no other register on a
+sample path and every slice is the same netlist, so L is the same for all 64
+antennas. After ``rst_n`` is released, ``out_valid`` stays low until the
+first sample that entered after the release reaches the output.
+
+The output register stage exists because the south-bound runs from the
+northern slices to the south and notch edges do not fit in the 370 ps output
+budget behind the slice's own clock tree (top run 5 missed it by 98 ps at SS
+after clock tree synthesis). Registered beside the ports, each run gets a
+whole cycle from the slice's pin to the register.
 
 Arithmetic
 ----------
@@ -232,10 +239,23 @@ travels with its candidate and broadcast, so the projection, the beam
 multiply and the lane use the window's bank. Ring writes name their bank.
 
 Bank 0 is live after ``rst_n``. A commit to the spine names a bank, which
-becomes live at the next slot boundary. The spine sends the live bank to the
-slices with the slot strobe. At a change of bank, the bank that was live
-becomes busy for eight windows. A ring write to the live bank or to a busy
-bank is refused and counted in the node's status. After ``rst_n`` both
+becomes live at the next slot boundary. Only the spine executes a commit, and
+it sends the live bank to the slices with the slot strobe, so every slice
+changes bank at the same boundary. At a change of bank, the bank that was
+live becomes busy for eight windows (64 periods). A ring write to the live
+bank or to a busy bank is refused and counted in the node's status.
+
+The busy time covers the kernel patterns as well as the weights. The last
+pulse of a slot has all 24 samples before the boundary, and its P2 taps are
+read from the kernel memory until its last sample reaches P2, about D = 32
+periods after the boundary, well inside the 64 busy periods.
+
+The spine is the first node on the ring, so a commit executes there before
+the writes ahead of it on the ring have reached the slices. A write that is
+still queued in a slice when its bank goes live is refused. You must
+therefore leave at least 32 ring cycles between the last word of the last
+write and the first word of the commit. Every earlier write has then executed
+before the commit does. After ``rst_n`` both
 thresholds are 0xFFFF, which no sample reaches, so nothing is cut until
 software has loaded a bank and committed it.
 
@@ -314,7 +334,10 @@ and slice s stands in row s >> 1, on the west for even s. The channels between
 rows are at most 12 µm wide (8 µm planned) and hold only top-level routing,
 repeaters and clock buffers. A strip of 6 µm along the north, south and west
 die edges holds the port buffers, because every top port needs one and no top
-cell can sit over a slice.
+cell can sit over a slice. A strip of the same width lies between the outer
+edges of E0 and E1 and the notch, for the tie cells and wires of their unused
+feedthrough inputs. The registers of the sample outputs stand near their
+ports, in the south strip and in the bay.
 
 The outline is an L. The DPD block's coefficient memory holds the south-east
 corner, a quarter of the width by a third of the height. The east column ends
@@ -614,7 +637,13 @@ Each node keeps a write queue of four entries in the ring domain. The head
 entry crosses to ``clk`` with a two-phase handshake: a request toggle, which
 the ``clk`` side synchronizes in two stages, and an acknowledge toggle, which
 the ring side synchronizes in two stages. The write data is held stable while
-the request is outstanding. One transfer takes at most 3 ring cycles and 4
+the request is outstanding. A ring reset clears the request toggle one ring cycle
+after the node's ring status bit, never on the same edge, so the ``clk`` side
+sees the reset before the toggle falls. An asynchronous reset that reaches the
+two flip-flops on different edges therefore never looks like a new write. A
+queued write that the ring side issues on the edge at which its reset takes
+effect is a real write, and the ``clk`` side either executes it whole or
+abandons it. One transfer takes at most 3 ring cycles and 4
 ``clk`` cycles, so the queue absorbs back-to-back packets to one node (one
 write every 4 ring cycles) indefinitely. A write that finds the queue full is
 dropped and counted.

@@ -4,8 +4,9 @@ import math
 
 import numpy as np
 
-from cfr_model import (ALL_SLICES, LATENCY, MARGIN, RATIO_LOW, SPINE_NODE, Case, SpecError,
-                       clipping_error, cmul, data_word, ring_to_clk_high, run)
+from cfr_model import (ALL_SLICES, BUSY_WINDOWS, MARGIN, RATIO_LOW, SLOT_SYNC_DELAY, SPINE_NODE, WINDOW_CYCLES,
+                       Case, SpecError, clipping_error, cmul, commit_gap, data_word, ring_to_clk_high,
+                       ring_to_clk_low, run)
 
 SLOT = 16
 MU_ONE = 32768
@@ -65,17 +66,41 @@ class Builder:
         self.rng = np.random.default_rng(seed)
         self.description = ""
         self.checks = []
+        self.toggles = {}
 
     # ring traffic
 
+    def targets(self, node):
+        """Ring positions of the nodes that take a write to node."""
+        if self.level == "slice":
+            return [0]
+        if node == ALL_SLICES:
+            return list(range(1, 9))
+        return [0] if node == SPINE_NODE else [node + 1]
+
+    def exec_window(self, ring_cycle, node):
+        """clk cycles in which the model lets a write sent in ring_cycle execute."""
+        positions = self.targets(node)
+        low = ring_to_clk_low(ring_cycle + 3 + min(positions))
+        high = ring_to_clk_high(ring_cycle + 3 + max(positions) + 8) + 8
+        return low, high
+
+    def count_toggle(self, node):
+        for position in self.targets(node):
+            self.toggles[position] = self.toggles.get(position, 0) + 1
+
     def write(self, node, address, data):
+        self.count_toggle(node)
         self.ring = self.case.send(self.ring, 0, node, address, data)
 
     def read(self, node, address):
         self.ring = self.case.send(self.ring, 1, node, address, 0)
 
-    def commit(self, bank):
+    def commit(self, bank, free=False):
         if self.level == "top":
+            if free:
+                self.case.free_commits.add(len(self.case.packets))
+            self.count_toggle(SPINE_NODE)
             self.ring = self.case.send(self.ring, 2, SPINE_NODE, 0, bank)
 
     def spine_write(self, address, data):
@@ -163,7 +188,7 @@ class Builder:
         case.x_i = case.x_i[:periods].copy()
         case.x_q = case.x_q[:periods].copy()
         case.valid = case.valid[:periods].copy()
-        case.end_cycle = 10 * (last + 1) + LATENCY + 60
+        case.end_cycle = 10 * (last + 1) + case.latency + 60
         case.ring_end = self.ring + 9 + 24
         case.description = self.description
         case.checks = self.checks
@@ -210,7 +235,7 @@ def build_workload(level):
 
 
 def build_ring_banks(level):
-    b = start_builder("ring_banks", level, 12)
+    b = start_builder("ring_banks", level, 12, periods=4000)
     b.description = ("Slots of 16 windows written over the ring, different weights, kernels and "
                      "thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and "
                      "counted, commits and status reads across slot boundaries.")
@@ -238,27 +263,181 @@ def build_ring_banks(level):
     switch_cycle = b.quiet_clk() + 40
     index = math.ceil((switch_cycle - 10 * first) / slot_cycle)
     switch = first + index * SLOT * 8
-    banks = [1] * index + [0, 0]
-    b.slots(first, index + 2, banks=banks)
+    slots = [(first + SLOT * 8 * i, 1) for i in range(index)] + [(switch, 0), (switch + SLOT * 8, 0)]
 
-    # last windows of a bank 1 slot, then a bank 0 slot
+    # last windows of a bank 1 slot with its last legal pulse, then a bank 0 slot
     resume = switch - 4 * 8
     b.stream(resume, 4 * 8 + SLOT * 8 + 4)
-    b.noise(resume, 4 * 8 + SLOT * 8 + 4, THRESHOLD / 2.6)
-    b.window_peaks(switch - SLOT * 8, range(SLOT - 4, SLOT))
+    b.noise(resume, 4 * 8, THRESHOLD / 5)
+    b.noise(switch, SLOT * 8 + 4, THRESHOLD / 2.6)
+    b.window_peaks(switch - SLOT * 8, [SLOT - 4])
+    last_legal = switch - 12
+    b.peak(last_legal, (b.case.slices - 1) // 2, 6, 2.5 * THRESHOLD)
+    b.checks.append(("pulse", last_legal))
     b.window_peaks(switch, range(SLOT), threshold=7000)
 
-    # busy bank 1 after the switch
-    b.wait_clk(10 * switch + 100)
-    b.write(b.node, 0x201, 5000)
+    # kernel writes to the old bank while the last pulse's P2 taps read it
+    fresh = kernel_table(1, peak=0.8)
+    old_bank_writes(b, switch, fresh)
     status_reads(b, [reader(b)], [0x303, 0x301])
     if level == "top":
         status_reads(b, [SPINE_NODE], [0x301, 0x303])
-    b.wait_clk(10 * (switch + SLOT * 8) + 400)
+
+    # bank 1 again with the new pattern
     if level == "top":
-        status_reads(b, [SPINE_NODE], [0x304])
-    status_reads(b, [reader(b)], [0x303, 0x302])
+        again = commit_after_writes(b, switch + 2 * SLOT * 8)
+    else:
+        b.wait_ring(16)
+        again = first + math.ceil((b.quiet_clk() + 40 - 10 * first) / slot_cycle) * SLOT * 8
+    slots += [(p, 0) for p in range(switch + 2 * SLOT * 8, again, SLOT * 8)] + [(again, 1)]
+    b.stream(again - 4, SLOT * 8 + 4)
+    # 5800 is cut only with slice 7's new threshold of 5500. The winner of window 6
+    # sits at offset 2, where the detector corrects it with tap 15 of window 5's pulse.
+    plan = {2: (7, 2, 3, 5800 if level == "top" else 9000), 5: (2, 4, 7, 12000), 6: (6, 3, 2, 11000),
+            9: (7, 2, 6, 11000)}
+    for w, (s, k, o, magnitude) in plan.items():
+        b.peak(again + 8 * w + o, s % b.case.slices, k, magnitude, phase=0.7 * w)
+        b.checks.append(("pulse", again + 8 * w + o))
+    if level == "slice":
+        slots.append((again + SLOT * 8, 1))
+    else:
+        b.wait_clk(10 * again + 100)
+        status_reads(b, [7], [0x301, 0x303])
+        slots += commit_sweep(b, again + SLOT * 8)
+    for period, bank in slots:
+        b.case.slot(period, bank)
+    # a free commit may change the bank at the last slot, so wait for its busy time
+    b.wait_clk(10 * slots[-1][0] + 400 + (BUSY_WINDOWS * WINDOW_CYCLES if level == "top" else 0))
+    if level == "top":
+        status_reads(b, [SPINE_NODE], [0x304, 0x303])
+        status_reads(b, range(8), [0x303])
+    status_reads(b, [reader(b)], [0x303, 0x302, 0x301])
+    b.description += (" At the change to bank 0 the last legal pulse of the bank 1 slot still reads its "
+                      "pattern at P2, while every tap of bank 1's pattern is rewritten from the boundary on: "
+                      "the writes are refused while the bank is busy and accepted after it, and a later "
+                      "bank 1 slot uses the new pattern.")
+    if level == "top":
+        b.description += (" Before that slot, four writes to slice 7 are followed 32 ring cycles later by "
+                          "the commit, which executes shortly before the boundary, and slice 7's refused "
+                          "count is read. Then pairs of slots of four windows, each with a commit to the "
+                          "other bank that executes well after the first in_slot, well before it, or "
+                          "within a few cycles of it. Where the model cannot tell the boundary, the first "
+                          "slot of the pair has no candidate and both outcomes give the same vectors.")
     return b.finish()
+
+
+def old_bank_writes(b, switch, pattern):
+    """Write every tap of bank 1's pattern, highest first, from the change to bank 0 on.
+    The model must decide each outcome, so a write either executes inside the busy time
+    or after it, never near its edges."""
+    strobe = 10 * switch + SLOT_SYNC_DELAY
+    busy_end = strobe + BUSY_WINDOWS * WINDOW_CYCLES
+    while b.exec_window(b.ring, b.node)[0] - MARGIN <= strobe:
+        b.ring += 1
+    order = list(range(TAPS_LAST, -1, -1))
+    count = 0
+    while b.exec_window(b.ring, b.node)[1] + MARGIN < busy_end:
+        tap = order[count % len(order)]
+        b.write(b.node, 0x120 + tap, data_word(*pattern[tap]))
+        count += 1
+    if count < 6:
+        raise SpecError(f"{b.case.name}: only {count} writes inside the busy time")
+    while b.exec_window(b.ring, b.node)[0] - MARGIN <= busy_end:
+        b.ring += 1
+    for tap in order:
+        b.write(b.node, 0x120 + tap, data_word(*pattern[tap]))
+    return count
+
+
+TAPS_LAST = 23
+COMMIT_GAP = 32
+
+
+def commit_after_writes(b, earliest):
+    """Four back-to-back writes to slice 7, then the commit of bank 1 COMMIT_GAP ring
+    cycles after the last word, placed so that the commit executes shortly before a slot
+    boundary. Returns the boundary."""
+    weights = weight_table(1, magnitude=0.3)
+    writes = [(0x201, 5500), (0x040 + 8 * 2 + 0, data_word(*weights[2][0])),
+              (0x040 + 8 * 2 + 3, data_word(*weights[2][3])), (0x120 + 12, data_word(5000, -1200))]
+    boundary = earliest
+    while True:
+        commit_ring = b.ring
+        while b.exec_window(commit_ring + 1, SPINE_NODE)[1] + MARGIN < 10 * boundary + 1:
+            commit_ring += 1
+        writes_ring = commit_ring - COMMIT_GAP - 3 - 12
+        if writes_ring >= b.ring + 16:
+            break
+        boundary += SLOT * 8
+    needed = commit_gap(writes_ring + 12, b.targets(7)[0])
+    relative = commit_gap(0, b.targets(7)[0], relative=True)
+    bare = commit_gap(0, b.targets(7)[0], margin=0, relative=True)
+    if needed > COMMIT_GAP:
+        raise SpecError(f"{b.case.name}: the model needs {needed} ring cycles before the commit")
+    b.checks.append(("commit_gap", (COMMIT_GAP, needed, relative, bare)))
+    b.ring = writes_ring
+    for address, value in writes:
+        b.write(7, address, value)
+    b.ring = commit_ring
+    b.commit(1)
+    return boundary
+
+
+# commit sweep: slots of four windows, where window 1 offset 4 holds a legal pulse
+SWEEP_WINDOWS = 4
+SWEEP_PERIODS = 8 * SWEEP_WINDOWS
+SWEEP_FREE = 20
+# clk cycle of the spine's commit_valid for a commit whose word 0 is in ring cycle r, as
+# measured in the top bench at 814 ps and seed 1: SWEEP_EXEC_BASE + r * 10000 / 814
+SWEEP_EXEC_BASE = 59.4
+
+
+def commit_sweep(b, start):
+    """Write slot_windows in the quiet end of the last long slot, after the decision on
+    its last pulse (window 9), then pairs of short slots. Returns the slots."""
+    decided = 10 * (start - SLOT * 8 + 8 * 9 + 7) + 7 + 28
+    ring = b.ring
+    while b.exec_window(ring + 1, SPINE_NODE)[1] + MARGIN < 10 * start + 1:
+        ring += 1
+    if b.exec_window(ring, SPINE_NODE)[0] - MARGIN <= decided or ring < b.ring:
+        raise SpecError(f"{b.case.name}: no room to write slot_windows")
+    b.ring = ring
+    b.spine_write(0x210, SWEEP_WINDOWS)
+    live = 1
+    slots = []
+    pairs = 2 + SWEEP_FREE
+    b.stream(start - 4, 2 * SWEEP_PERIODS * pairs + SWEEP_PERIODS + 4)
+    for pair in range(pairs):
+        first_slot = start + SWEEP_PERIODS * (2 * pair + 1)
+        register = 10 * first_slot + 1
+        bank = 1 - live
+        free = pair >= 2
+        ring = b.ring
+        if pair == 0:
+            # well after the in_slot register: the first slot keeps the old bank
+            while b.exec_window(ring, SPINE_NODE)[0] - MARGIN <= register:
+                ring += 1
+        elif pair == 1:
+            # well before: the first slot takes the new bank
+            while b.exec_window(ring + 1, SPINE_NODE)[1] + MARGIN < register:
+                ring += 1
+        else:
+            ring = round((register - SWEEP_EXEC_BASE) * 814 / 10000)
+        if ring < b.ring:
+            raise SpecError(f"{b.case.name}: sweep commit {pair} cannot be sent in time")
+        b.ring = ring
+        b.commit(bank, free=free)
+        slots += [(first_slot - SWEEP_PERIODS, live), (first_slot, bank)]
+        live = bank
+
+        # one peak between the thresholds, cut only where bank 1 is live
+        slice_index = pair % b.case.slices
+        later = first_slot + SWEEP_PERIODS + 8 + 4
+        b.peak(later, slice_index, pair % 8, 6500, phase=0.4 * pair)
+        if not free:
+            b.peak(first_slot + 8 + 4, (slice_index + 3) % 8, (pair + 5) % 8, 6500, phase=0.9 * pair)
+    slots.append((start + SWEEP_PERIODS * 2 * pairs, live))
+    return slots
 
 
 def build_backtoback(level):
@@ -294,7 +473,8 @@ def reset_case(name, level, seed, clk=True, ring=False):
     b.config(1)
     first = b.quiet_period(8)
     slot_cycle = 10 * SLOT * 8
-    rst_assert = 10 * (first + 84) + 2
+    # assert where no output is due
+    rst_assert = 10 * (first + 84) + (b.case.latency + 8) % 10
     rst_release = rst_assert + 730
     descriptions = {
         "reset_clk": "rst_n alone for 730 cycles in the middle of a cutting slot, with writes "
@@ -317,7 +497,8 @@ def reset_case(name, level, seed, clk=True, ring=False):
     status_reads(b, [reader(b)], [0x301])
 
     if ring and not clk:
-        b.case.ring_rst = (b.ring + 24, b.ring + 32)
+        b.case.ring_resets.append((b.ring + 24, b.ring + 32))
+        b.toggles = {}
         b.ring += 44
         status_reads(b, [reader(b)], [0x301, 0x302])
         if level == "top":
@@ -327,10 +508,24 @@ def reset_case(name, level, seed, clk=True, ring=False):
         b.stream(first + 76, 2 * SLOT * 8 - 72)
         b.noise(first + 76, 2 * SLOT * 8 - 72, THRESHOLD / 2.6)
         b.window_peaks(first, range(10, 2 * SLOT))
-        b.slots(first, 3, bank=1)
-        b.wait_clk(10 * (first + 2 * SLOT * 8) + 400)
+
+        # ring resets after odd numbers of writes, while the lanes run
+        last = odd_write_resets(b)
+        slots = max(3, math.ceil((last / 10 + 40 - first) / (SLOT * 8)) + 1)
+        tail = first + 2 * SLOT * 8
+        b.stream(tail, (slots - 1) * SLOT * 8 - 2 * SLOT * 8)
+        for w in range(0, (slots - 3) * SLOT, 4):
+            b.peak(tail + 8 * w + (w * 3) % 8, (w // 2) % b.case.slices, w % 8, THRESHOLD * (1.3 + 0.05 * (w % 7)),
+                   phase=0.37 * w)
+        b.slots(first, slots, bank=1)
+        b.wait_clk(10 * (first + (slots - 1) * SLOT * 8) + 400)
         if level == "top":
-            status_reads(b, [SPINE_NODE], [0x304])
+            status_reads(b, [SPINE_NODE], [0x304, 0x301])
+        status_reads(b, [reader(b)], [0x301, 0x302])
+        b.description += (f" Then {RING_ROUNDS} more ring resets of 4 to 6 ring cycles, each after an odd "
+                          "number of writes to every node (the request and acknowledge toggles at 1), "
+                          f"{RING_SPACING} ring cycles apart so that the ring edge moves across the clk "
+                          "period, with the refused counts read between them.")
         return b.finish()
 
     b.case.rst = (rst_assert, rst_release)
@@ -340,7 +535,7 @@ def reset_case(name, level, seed, clk=True, ring=False):
         b.write(b.node, 0x201, 5000)
         status_reads(b, [reader(b)], [0x302])
         ring_assert = b.ring + 20
-        b.case.ring_rst = (ring_assert, max(ring_assert + 8, round(rst_release / 12.285)))
+        b.case.ring_resets.append((ring_assert, max(ring_assert + 8, round(rst_release / 12.285))))
     else:
         # writes that reach the nodes during the reset are dropped
         b.wait_clk(rst_assert + 80)
@@ -352,7 +547,7 @@ def reset_case(name, level, seed, clk=True, ring=False):
     # after the release
     b.wait_clk(rst_release + 150)
     if ring:
-        b.ring = max(b.ring, b.case.ring_rst[1] + 10)
+        b.ring = max(b.ring, b.case.ring_resets[-1][1] + 10)
     status_reads(b, [reader(b)], [0x302, 0x301, 0x303])
     if level == "top":
         status_reads(b, [SPINE_NODE], [0x302, 0x303])
@@ -383,6 +578,54 @@ def reset_case(name, level, seed, clk=True, ring=False):
     b.wait_clk(10 * end + 400)
     status_reads(b, [reader(b)], [0x301, 0x302])
     return b.finish()
+
+
+RING_ROUNDS = 12
+# 74 ring cycles are 909.1 clk cycles at 814 ps, so each round moves the ring edge
+# by about a tenth of a clk period
+RING_SPACING = 74
+
+
+def odd_write_resets(b):
+    """Ring resets alone, each after an odd number of refused writes to every node.
+    Returns the last clk cycle that the rounds use."""
+    nodes = [b.node] + ([SPINE_NODE] if b.level == "top" else [])
+    positions = sorted({p for node in nodes for p in b.targets(node)})
+    hops = 9 if b.level == "top" else 1
+    start = b.ring + RING_SPACING
+    for round_index in range(RING_ROUNDS):
+        assert_at = start + RING_SPACING * round_index
+        # one or three writes to a node since the last ring reset
+        wanted = 1 if round_index % 2 == 0 else 3
+        counts = {node: wanted - b.toggles.get(b.targets(node)[0], 0) % 2 for node in nodes}
+        count = max(counts.values())
+        packets = sum(counts.values())
+        low = ring_to_clk_low(assert_at)
+        lead = 4 * packets
+        while True:
+            last_sent = assert_at - lead + 4 * (packets - 1)
+            high = max(b.exec_window(last_sent, node)[1] for node in nodes)
+            if high + MARGIN < low and last_sent + 4 + hops + 2 < assert_at:
+                break
+            lead += 1
+        if assert_at - lead < b.ring:
+            raise SpecError(f"{b.case.name}: ring reset round {round_index} has no room for its writes")
+        b.ring = assert_at - lead
+        for repeat in range(count):
+            for node in nodes:
+                if repeat < counts[node]:
+                    b.write(node, 0x201, 5000 + round_index)
+        if sorted(b.toggles) != positions or any(toggles % 2 == 0 for toggles in b.toggles.values()):
+            raise SpecError(f"{b.case.name}: even toggles before ring reset round {round_index}")
+        release = assert_at + 4 + round_index % 3
+        b.case.ring_resets.append((assert_at, release))
+        b.toggles = {}
+        b.ring = release + 9
+        if round_index % 4 == 3:
+            b.read(reader(b), 0x301)
+            if b.level == "top":
+                b.read(SPINE_NODE, 0x301)
+    return ring_to_clk_high(b.ring)
 
 
 def build_limits(level):

@@ -16,7 +16,9 @@ import numpy as np
 K_KEPT = 8
 LANES = 2
 DELAY = 32
-LATENCY = 10 * DELAY + 4
+LATENCY_SLICE = 10 * DELAY + 4
+# one register stage beside the top's sample outputs
+LATENCY_TOP = LATENCY_SLICE + 1
 TAPS = 24
 CANDIDATE_DELAY = 28
 BEAM_DELAY = 35
@@ -178,9 +180,11 @@ class Case:
         self.slice_mu = [0, 0]
         self.slice_slot_windows = RESET_WINDOWS
         self.packets = []
+        self.latency = LATENCY_TOP if level == "top" else LATENCY_SLICE
         self.rst = None
-        self.ring_rst = None
-        self.end_cycle = 10 * periods + LATENCY + 40
+        self.ring_resets = []
+        self.free_commits = set()
+        self.end_cycle = 10 * periods + self.latency + 40
         self.ring_end = None
         self.description = ""
         self.checks = []
@@ -281,6 +285,8 @@ class Simulator:
         self.slot_periods = sorted(case.slots)
         self.sign = 1
         self.skip_p2 = False
+        self.commit_side = "early"
+        self.free_outcomes = []
         self.prepare_segments()
         self.preload()
 
@@ -337,13 +343,15 @@ class Simulator:
         if rst is None:
             return
         assert_cycle, release_cycle = rst
-        if assert_cycle % 10 not in (2, 3):
-            raise SpecError(f"{case.name}: reset asserted in cycle {assert_cycle}, not ending in 2 or 3")
+        latency = case.latency
+        free = ((latency + 8) % 10, (latency + 9) % 10)
+        if assert_cycle % 10 not in free:
+            raise SpecError(f"{case.name}: reset asserted in cycle {assert_cycle}, where an output is due")
         if release_cycle - assert_cycle < 64:
             raise SpecError(f"{case.name}: reset shorter than 64 cycles")
         inside = (cycles + 9 >= assert_cycle) & (cycles < release_cycle + 16)
         self.accepted &= ~inside
-        self.output_ok &= ~((cycles < assert_cycle) & (cycles + 7 + LATENCY >= assert_cycle))
+        self.output_ok &= ~((cycles < assert_cycle) & (cycles + 7 + latency >= assert_cycle))
         after = cycles >= release_cycle
         self.segment_start[after] = (release_cycle + 9) // 10
         self.segment_end[~after] = (assert_cycle + 9) // 10
@@ -582,12 +590,33 @@ class Simulator:
                     continue
                 if not (exec_high < rst[0] - MARGIN or seen_low > seen_release + MARGIN):
                     raise SpecError(f"{case.name}: packet {number} too close to the clk reset")
-            if case.ring_rst is not None and exec_high + MARGIN >= ring_to_clk_low(case.ring_rst[0]) \
-                    and seen_low <= ring_to_clk_high(case.ring_rst[1]):
-                raise SpecError(f"{case.name}: packet {number} crosses to clk during the ring reset")
+            for ring_assert, ring_release in case.ring_resets:
+                if exec_high + MARGIN >= ring_to_clk_low(ring_assert) and seen_low <= ring_to_clk_high(ring_release):
+                    raise SpecError(f"{case.name}: packet {number} crosses to clk during a ring reset")
+            if op == 2 and number in case.free_commits:
+                self.free_commit(node, op, address, data, number, exec_low, exec_high)
+                continue
             self.ring_checks.append(("commit" if op == 2 else "write", node, exec_low, exec_high, number,
                                      address))
             self.push((exec_low + exec_high) // 2, 2, "exec", (node, op, address, data, number))
+
+    def free_commit(self, node, op, address, data, number, low, high):
+        # A commit that may execute on either side of an in_slot register is
+        # placed just before it (early) or in that cycle (late), and the
+        # generator checks that both give the same vectors.
+        near = [10 * period + 1 for period in self.slot_periods
+                if low - MARGIN <= 10 * period + 1 <= high + MARGIN]
+        if len(near) > 1:
+            raise SpecError(f"{self.case.name}: free commit {number} spans two slot boundaries")
+        if near:
+            # the slot event stands at 10p for the register in 10p + 1
+            cycle = near[0] - 2 if self.commit_side == "early" else near[0]
+            self.free_outcomes.append((number, near[0]))
+        else:
+            cycle = (low + high) // 2
+        self.mark(node, low, "pending", number)
+        self.mark(node, high, "pending", number)
+        self.push(cycle, 2, "exec", (node, op, address, data, number))
 
     def read(self, record, node, address, cycle):
         node_field = (record[1][0] >> 10) & 15
@@ -647,9 +676,9 @@ class Simulator:
                 self.mark(node, case.rst[0], "status")
                 self.mark(node, case.rst[1] + 3, "status")
                 self.mark(node, case.rst[0], "refused")
-        if case.ring_rst is not None:
-            low = ring_to_clk_low(case.ring_rst[0])
-            high = ring_to_clk_high(case.ring_rst[1] + 4)
+        for ring_assert, ring_release in case.ring_resets:
+            low = ring_to_clk_low(ring_assert)
+            high = ring_to_clk_high(ring_release + 4)
             self.push(low, 0, "ring_rst", None)
             for node in self.nodes:
                 self.mark(node, low, "dropped")
@@ -715,14 +744,13 @@ class Simulator:
                 if low - MARGIN <= cycle <= high + MARGIN:
                     raise SpecError(f"{case.name}: packet {number} ({kind} at node {node}, clk {low} to "
                                     f"{high}) meets a {what} change at cycle {cycle}")
-        if case.ring_rst is not None:
-            assert_ring, release_ring = case.ring_rst
+        for assert_ring, release_ring in case.ring_resets:
             if release_ring - assert_ring < 4:
                 raise SpecError(f"{case.name}: ring reset shorter than 4 ring cycles")
             for number, (ring_cycle, _) in enumerate(case.packets):
                 last = ring_cycle + 4 + len(self.nodes)
                 if not (last + 2 < assert_ring or ring_cycle > release_ring + 8):
-                    raise SpecError(f"{case.name}: packet {number} meets the ring reset")
+                    raise SpecError(f"{case.name}: packet {number} meets the ring reset at {assert_ring}")
 
 
 def complete(table, what):
@@ -734,11 +762,27 @@ def complete(table, what):
     return table
 
 
-def run(case, stats=False, sign=1, skip_p2=False):
+def run(case, stats=False, sign=1, skip_p2=False, commit_side="early"):
     simulator = Simulator(case, stats)
     simulator.sign = sign
     simulator.skip_p2 = skip_p2
-    return simulator.run()
+    simulator.commit_side = commit_side
+    result = simulator.run()
+    result.free_outcomes = simulator.free_outcomes
+    return result
+
+
+def commit_gap(ring_cycle, position, margin=MARGIN, relative=False):
+    """Fewest ring cycles from the last word of a write, sent with word 0 in ring_cycle to
+    the node at ring position, to word 0 of a commit to the spine, for which the model
+    proves that the write executes first. relative counts the ratio's spread over the
+    interval alone instead of from edge 0."""
+    base = 0 if relative else ring_cycle
+    write_high = ring_to_clk_high(base + 3 + position + 8) + 8
+    gap = 0
+    while ring_to_clk_low(base + 3 + gap + 3) <= write_high + margin:
+        gap += 1
+    return gap
 
 
 def sign_extend(value, bits):

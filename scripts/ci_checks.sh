@@ -84,6 +84,9 @@ step lock signoff lock
 step slice_function signoff run signoff/cfr_slice.toml --only lock,design,bench -j "$threads" --out "$out/signoff_slice_function"
 step top_function signoff run signoff/cfr_top.toml --only lock,design,bench -j "$threads" --out "$out/signoff_top_function"
 
+# Bench checks on internal registers, which the sign-off builds leave out
+step probes env THREADS="$threads" bash scripts/probe_checks.sh
+
 # Line and branch coverage, once the benches pass
 after slice_function slice_coverage signoff run signoff/cfr_slice.toml --only coverage -j "$threads" --out "$out/signoff_slice_coverage"
 after top_function top_coverage signoff run signoff/cfr_top.toml --only coverage -j "$threads" --out "$out/signoff_top_coverage"

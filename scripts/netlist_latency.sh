@@ -256,7 +256,7 @@ run() {
 # Show that the checks fail on wrong expectations and on a damaged netlist
 if [ "$self_test" = 1 ]; then
     verdict=0
-    for wrong in +latency=325 +loop=9; do
+    for wrong in +latency=326 +loop=9; do
         echo "self-test: running with $wrong, which must fail"
         if run "$out/self_test_${wrong#+}.log" "$wrong"; then
             echo "self-test FAIL: the bench passed with $wrong"

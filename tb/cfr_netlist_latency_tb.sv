@@ -2,7 +2,7 @@
 
 module cfr_netlist_latency_tb;
 
-    localparam int LATENCY = 324;
+    localparam int LATENCY = 325;
     localparam int LOOP_CYCLES = 8;
     localparam int LOOP_LIMIT = 10;
     localparam int CANDIDATE_AFTER = 28;

@@ -103,6 +103,7 @@ module cfr_slice_tb;
     logic [239:0] cand_line [RING_LINES];
     logic [223:0] beam_line [RING_LINES];
     logic [167:0] ring_line [RING_LINES];
+    logic [47:0]  ring_rst_line [RING_LINES];
     int n_stream = 0;
     int n_stim = 0;
     int n_out_stream = 0;
@@ -110,6 +111,7 @@ module cfr_slice_tb;
     int n_cand = 0;
     int n_beam = 0;
     int n_ring = 0;
+    int n_ring_rst = 0;
     int end_cycle = 0;
     int ring_end = 0;
 
@@ -120,6 +122,7 @@ module cfr_slice_tb;
     int at_expect = 0;
     int at_cand = 0;
     int at_beam = 0;
+    int at_ring_rst = 0;
 
     // reset windows, in clk cycles and ring cycles
     int rst_from = NEVER;
@@ -349,13 +352,94 @@ module cfr_slice_tb;
         end
     end
 
-    // mid-run ring reset
+    // mid-run ring resets, the next one loaded at each release
+    int ring_resets = 0;
+
     always @(negedge ring_clk) begin
-        if (ring.now >= ring_rst_from && ring.now < ring_rst_to)
+        if (ring.now >= ring_rst_from && ring.now < ring_rst_to) begin
+            if (ring_rst_n)
+                ring_resets++;
             ring_rst_n = 1'b0;
-        else if (ring.now == ring_rst_to)
+        end else if (ring.now == ring_rst_to) begin
             ring_rst_n = 1'b1;
+            if (playback && at_ring_rst < n_ring_rst) begin
+                ring_rst_from = int'(ring_rst_line[at_ring_rst][47:24]);
+                ring_rst_to = int'(ring_rst_line[at_ring_rst][23:0]);
+                at_ring_rst++;
+            end
+        end
     end
+
+`ifdef CFR_PROBES
+    // Checks on the ring node's registers
+    // Build with -DCFR_PROBES to add them. Signoff's builds leave them out,
+    // because its netlists and mutants have no such hierarchy.
+
+    // On the ring edge where ring_ok falls the request toggle must hold, and no
+    // transfer may finish from a ring reset until the clk side sees the ring
+    // again (read at the edge that would take it). At some resets the clk
+    // side's ring_ok is held high for extra cycles, as a synchronizer that
+    // resolves late would: one cycle at resets 2, 6 and 10, two at 3, 7 and 11
+    // (counting from 0).
+    int hold_extra = 0;
+    int holds = 0;
+    int finished_in_reset = 0;
+    int same_edge = 0;
+
+    always @(negedge clk) begin
+        hold_extra = 0;
+        if (playback && !ring_rst_n)
+            hold_extra = (ring_resets - 1) % 4 == 2 ? 1 : (ring_resets - 1) % 4 == 3 ? 2 : 0;
+    end
+
+    `define CFR_NODE_PROBE(node, number) \
+        logic ok_before = 1'b0; \
+        logic request_before = 1'b0; \
+        bit ring_quiet = 1'b0; \
+        int held = 0; \
+        always @(negedge ring_clk) begin \
+            if (ok_before === 1'b1 && node.ring_ok === 1'b0 && node.request !== request_before) begin \
+                same_edge++; \
+                if (playback) \
+                    fail($sformatf("ring node %0d: request toggled from %b on the ring edge where ring_ok fell", \
+                                   number, request_before)); \
+            end \
+            ok_before = node.ring_ok; \
+            request_before = node.request; \
+        end \
+        always @(posedge clk) begin \
+            if (playback && !ring_rst_n) \
+                ring_quiet = 1'b1; \
+            else if (ring_rst_n && node.ring_ok_seen === 1'b1) \
+                ring_quiet = 1'b0; \
+            if (ring_quiet && cycle >= 0 && node.finish !== 1'b0) begin \
+                finished_in_reset++; \
+                fail($sformatf("ring node %0d: a transfer finished during ring reset %0d (address %03h)", number, \
+                               ring_resets, node.cfg_addr)); \
+            end \
+        end \
+        always @(negedge clk) begin \
+            if (held > 0) begin \
+                held--; \
+                if (held == 0) \
+                    release node.u_ring_ok_sync.q; \
+            end else if (hold_extra > 0 && node.u_ring_ok_sync.stage1 === 1'b0 && node.u_ring_ok_sync.q === 1'b1) begin \
+                force node.u_ring_ok_sync.q = 1'b1; \
+                held = hold_extra + 1; \
+                holds++; \
+            end \
+        end
+
+    if (1) begin : g_node_probe
+        `CFR_NODE_PROBE(dut.u_ring_node, 0)
+    end
+
+    // The reset sweep cuts transfers on purpose, so there a toggle on that edge
+    // (a write issued on it) is only counted.
+    final
+        $display("probes: %0d holds of ring_ok, %0d transfers finished in a ring reset, %0d request toggles on the edge where ring_ok fell",
+                 holds, finished_in_reset, same_edge);
+`endif
 
     // case loading
 
@@ -367,7 +451,7 @@ module cfr_slice_tb;
             $readmemh({folder, "/", name}, table, 0, count - 1);
 
     task automatic load_case();
-        $readmemh({folder, "/params.hex"}, params, 0, 21);
+        $readmemh({folder, "/params.hex"}, params, 0, 22);
         if (params[0] !== 32'd1) begin
             fail($sformatf("%s/params.hex has format %0d, expected 1", folder, params[0]));
             return;
@@ -386,10 +470,7 @@ module cfr_slice_tb;
             rst_from = params[11];
             rst_to = params[12];
         end
-        if (params[13] != ABSENT) begin
-            ring_rst_from = params[13];
-            ring_rst_to = params[14];
-        end
+        n_ring_rst = params[22];
         if (params[15] != LATENCY)
             fail($sformatf("case latency %0d, bench expects %0d", params[15], LATENCY));
         ring.hops = params[16];
@@ -400,6 +481,15 @@ module cfr_slice_tb;
         `CFR_READ_TABLE("cand.hex", cand_line, n_cand)
         `CFR_READ_TABLE("beam.hex", beam_line, n_beam)
         `CFR_READ_TABLE("ring.hex", ring_line, n_ring)
+        `CFR_READ_TABLE("ring_rst.hex", ring_rst_line, n_ring_rst)
+        if (n_ring_rst > 0) begin
+            ring_rst_from = int'(ring_rst_line[0][47:24]);
+            ring_rst_to = int'(ring_rst_line[0][23:0]);
+            at_ring_rst = 1;
+            if (params[13] != 32'(ring_rst_from))
+                fail($sformatf("params.hex has the first ring reset in %0d, ring_rst.hex in %0d", params[13],
+                               ring_rst_from));
+        end
         for (int i = 0; i < n_ring; i++) begin
             logic [167:0] p;
             int id;
@@ -407,8 +497,8 @@ module cfr_slice_tb;
             id = ring.post(p[143:128], p[127:112], p[111:96], p[95:80], p[79:64], p[63:48], p[47:32], p[31:16],
                            p[15:0], int'(p[167:144]), 1'b0);
         end
-        $display("loaded %s: %0d sample lines, %0d output lines, %0d candidates, %0d broadcasts, %0d packets",
-                 folder, n_stim, n_expect, n_cand, n_beam, n_ring);
+        $display("loaded %s: %0d sample lines, %0d output lines, %0d candidates, %0d broadcasts, %0d packets, %0d ring resets",
+                 folder, n_stim, n_expect, n_cand, n_beam, n_ring, n_ring_rst);
     endtask
 
     task automatic run_case();
@@ -428,6 +518,8 @@ module cfr_slice_tb;
                            at_stim, n_stim));
         if (at_cand != n_cand)
             fail($sformatf("%0d of %0d candidates reached", at_cand, n_cand));
+        if (ring_resets != n_ring_rst)
+            fail($sformatf("%0d of %0d ring resets applied", ring_resets, n_ring_rst));
         if (ring.outstanding() != 0)
             fail($sformatf("%0d ring packets still outstanding", ring.outstanding()));
         if (test == "workload" && best_cycles > 0) begin

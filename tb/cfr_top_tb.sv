@@ -2,7 +2,7 @@
 
 module cfr_top_tb;
 
-    localparam int LATENCY = 324;
+    localparam int LATENCY = 325;
     localparam int LINES = 131072;
     localparam int RING_LINES = 16384;
     localparam logic [31:0] ABSENT = 32'hFFFF_FFFF;
@@ -88,11 +88,13 @@ module cfr_top_tb;
     logic [47:0]  out_stream_line [RING_LINES];
     logic [279:0] expect_line [LINES];
     logic [167:0] ring_line [RING_LINES];
+    logic [47:0]  ring_rst_line [RING_LINES];
     int n_stream = 0;
     int n_stim = 0;
     int n_out_stream = 0;
     int n_expect = 0;
     int n_ring = 0;
+    int n_ring_rst = 0;
     int end_cycle = 0;
     int ring_end = 0;
 
@@ -101,6 +103,7 @@ module cfr_top_tb;
     int at_stim = 0;
     int at_out_stream = 0;
     int at_expect = 0;
+    int at_ring_rst = 0;
 
     // reset windows, in clk cycles and ring cycles
     int rst_from = NEVER;
@@ -299,13 +302,137 @@ module cfr_top_tb;
         end
     end
 
-    // mid-run ring reset
+    // mid-run ring resets, the next one loaded at each release
+    int ring_resets = 0;
+
     always @(negedge ring_clk) begin
-        if (ring.now >= ring_rst_from && ring.now < ring_rst_to)
+        if (ring.now >= ring_rst_from && ring.now < ring_rst_to) begin
+            if (ring_rst_n)
+                ring_resets++;
             ring_rst_n = 1'b0;
-        else if (ring.now == ring_rst_to)
+        end else if (ring.now == ring_rst_to) begin
             ring_rst_n = 1'b1;
+            if (playback && at_ring_rst < n_ring_rst) begin
+                ring_rst_from = int'(ring_rst_line[at_ring_rst][47:24]);
+                ring_rst_to = int'(ring_rst_line[at_ring_rst][23:0]);
+                at_ring_rst++;
+            end
+        end
     end
+
+`ifdef CFR_PROBES
+    // Checks on registers inside the design
+    // Build with -DCFR_PROBES to add them. Signoff's builds leave them out,
+    // because its netlists and mutants have no such hierarchy.
+
+    // Every slice takes the slot strobe and the live bank in the same cycle.
+    logic [7:0] live_banks;
+    logic [7:0] slot_strobes;
+    int strobes_seen = 0;
+    int bank_changes = 0;
+    logic live_before = 1'b0;
+
+    for (genvar s = 0; s < 8; s++) begin : g_bank_probe
+        assign live_banks[s] = dut.g_slice[s].u_slice.live_bank;
+        assign slot_strobes[s] = dut.g_slice[s].u_slice.slot_strobe;
+    end
+
+    always @(negedge clk) begin
+        if (cycle >= 0) begin
+            if ((live_banks !== '0 && live_banks !== '1) || (slot_strobes !== '0 && slot_strobes !== '1))
+                fail($sformatf("slices disagree: live banks %08b, slot strobes %08b", live_banks, slot_strobes));
+            strobes_seen += slot_strobes[0];
+            bank_changes += live_banks[0] != live_before;
+            live_before = live_banks[0];
+        end
+    end
+
+    // Report each commit that executes within 40 cycles of an in_slot register.
+    int register_at = -1000;
+    int commit_at = -1000;
+
+    always @(posedge clk) begin
+        if (dut.u_spine.in_slot_q === 1'b1) begin
+            register_at = cycle;
+            if (cycle - commit_at <= 40)
+                $display("probe: commit in cycle %0d, %0d before the in_slot register", commit_at, cycle - commit_at);
+        end
+        if (dut.u_spine.commit_valid === 1'b1) begin
+            commit_at = cycle;
+            if (cycle - register_at <= 40)
+                $display("probe: commit in cycle %0d, %0d after the in_slot register", cycle, cycle - register_at);
+        end
+    end
+
+    // Probe one ring node. On the ring edge where ring_ok falls the request
+    // toggle must hold, and no transfer may finish from a ring reset until the
+    // clk side sees the ring again (read at the edge that would take it). At
+    // some resets the clk side's ring_ok is held high for extra cycles, as a
+    // synchronizer that resolves late would: one cycle at resets 2, 6 and 10,
+    // two at 3, 7 and 11 (counting from 0).
+    int hold_extra = 0;
+    int holds = 0;
+    int finished_in_reset = 0;
+    int same_edge = 0;
+
+    always @(negedge clk) begin
+        hold_extra = 0;
+        if (playback && !ring_rst_n)
+            hold_extra = (ring_resets - 1) % 4 == 2 ? 1 : (ring_resets - 1) % 4 == 3 ? 2 : 0;
+    end
+
+    `define CFR_NODE_PROBE(node, number) \
+        logic ok_before = 1'b0; \
+        logic request_before = 1'b0; \
+        bit ring_quiet = 1'b0; \
+        int held = 0; \
+        always @(negedge ring_clk) begin \
+            if (ok_before === 1'b1 && node.ring_ok === 1'b0 && node.request !== request_before) begin \
+                same_edge++; \
+                if (playback) \
+                    fail($sformatf("ring node %0d: request toggled from %b on the ring edge where ring_ok fell", \
+                                   number, request_before)); \
+            end \
+            ok_before = node.ring_ok; \
+            request_before = node.request; \
+        end \
+        always @(posedge clk) begin \
+            if (playback && !ring_rst_n) \
+                ring_quiet = 1'b1; \
+            else if (ring_rst_n && node.ring_ok_seen === 1'b1) \
+                ring_quiet = 1'b0; \
+            if (ring_quiet && cycle >= 0 && node.finish !== 1'b0) begin \
+                finished_in_reset++; \
+                fail($sformatf("ring node %0d: a transfer finished during ring reset %0d (address %03h)", number, \
+                               ring_resets, node.cfg_addr)); \
+            end \
+        end \
+        always @(negedge clk) begin \
+            if (held > 0) begin \
+                held--; \
+                if (held == 0) \
+                    release node.u_ring_ok_sync.q; \
+            end else if (hold_extra > 0 && node.u_ring_ok_sync.stage1 === 1'b0 && node.u_ring_ok_sync.q === 1'b1) begin \
+                force node.u_ring_ok_sync.q = 1'b1; \
+                held = hold_extra + 1; \
+                holds++; \
+            end \
+        end
+
+    if (1) begin : g_spine_probe
+        `CFR_NODE_PROBE(dut.u_spine.u_node, SPINE)
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : g_node_probe
+        `CFR_NODE_PROBE(dut.g_slice[s].u_slice.u_ring_node, s)
+    end
+
+    // The reset sweep cuts transfers on purpose, so there a toggle on that edge
+    // (a write issued on it) is only counted.
+    final
+        $display("probes: %0d slot strobes, %0d bank changes, %0d holds of ring_ok, %0d transfers finished in a ring reset, %0d request toggles on the edge where ring_ok fell",
+                 strobes_seen, bank_changes, holds, finished_in_reset, same_edge);
+`endif
 
     // case loading
 
@@ -317,7 +444,7 @@ module cfr_top_tb;
             $readmemh({folder, "/", name}, table, 0, count - 1);
 
     task automatic load_case();
-        $readmemh({folder, "/params.hex"}, params, 0, 21);
+        $readmemh({folder, "/params.hex"}, params, 0, 22);
         if (params[0] !== 32'd1) begin
             fail($sformatf("%s/params.hex has format %0d, expected 1", folder, params[0]));
             return;
@@ -333,10 +460,7 @@ module cfr_top_tb;
             rst_from = params[11];
             rst_to = params[12];
         end
-        if (params[13] != ABSENT) begin
-            ring_rst_from = params[13];
-            ring_rst_to = params[14];
-        end
+        n_ring_rst = params[22];
         if (params[15] != LATENCY)
             fail($sformatf("case latency %0d, bench expects %0d", params[15], LATENCY));
         ring.hops = params[16];
@@ -345,7 +469,17 @@ module cfr_top_tb;
         `CFR_READ_TABLE("out_stream.hex", out_stream_line, n_out_stream)
         `CFR_READ_TABLE("expect.hex", expect_line, n_expect)
         `CFR_READ_TABLE("ring.hex", ring_line, n_ring)
-        $display("loaded %s: %0d sample lines, %0d output lines, %0d packets", folder, n_stim, n_expect, n_ring);
+        `CFR_READ_TABLE("ring_rst.hex", ring_rst_line, n_ring_rst)
+        if (n_ring_rst > 0) begin
+            ring_rst_from = int'(ring_rst_line[0][47:24]);
+            ring_rst_to = int'(ring_rst_line[0][23:0]);
+            at_ring_rst = 1;
+            if (params[13] != 32'(ring_rst_from))
+                fail($sformatf("params.hex has the first ring reset in %0d, ring_rst.hex in %0d", params[13],
+                               ring_rst_from));
+        end
+        $display("loaded %s: %0d sample lines, %0d output lines, %0d packets, %0d ring resets", folder, n_stim,
+                 n_expect, n_ring, n_ring_rst);
     endtask
 
     task automatic run_case();
@@ -379,6 +513,8 @@ module cfr_top_tb;
                            at_stim, n_stim));
         if (ring.outstanding() != 0)
             fail($sformatf("%0d ring packets still outstanding", ring.outstanding()));
+        if (ring_resets != n_ring_rst)
+            fail($sformatf("%0d of %0d ring resets applied", ring_resets, n_ring_rst));
         if (test != "workload")
             return;
 

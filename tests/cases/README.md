@@ -32,59 +32,68 @@ Fields are listed from the most significant end, and `cycle` is 24 bits.
 | cand.hex, slice | cycle, 0, candidate[214:0] | every candidate with its valid bit set |
 | beam.hex | cycle, beam[199:0] | slice: driven on `beam`; top: expected on every slice's `beam` |
 | ring.hex | ring cycle, sent words 0 to 3, expected words 0 to 3, mask of word 3 | one packet a line |
+| ring_rst.hex | ring cycle of the assertion, first ring cycle released (24 + 24) | every mid-run ring reset |
 
 In a cycle that stim.hex does not list, in_iq, in_slot and slot_sync[0] are 0 and
 slot_sync[1] keeps its last listed value. out_valid and out_first must be 0 outside
 out_stream.hex, and out_iq must be 0 in a valid cycle that expect.hex does not list.
 candidate[214] must be 0 outside cand.hex, and the slice bench drives `beam` to 0 outside
 beam.hex. Packets leave the ring in the order they were sent; compare words 0 to 2 exactly
-and word 3 under its mask. During a mid-run `rst_n`, out_valid must be 0 from the cycle of
+and word 3 under its mask. During a mid-run `rst_n`, out_valid must be 0 from the cycle after
 the assertion on.
+
+The latency L is 324 cycles at the slice and 325 at the top, whose sample outputs leave
+from a register beside the ports. A mid-run `rst_n` is asserted in a cycle where no
+output is due at that level (ending in 2 at the slice, 3 at the top).
 
 params.hex holds, in this order: format (1), line counts of stream, stim, out_stream,
 expect, cand, beam and ring, end cycle, last ring cycle, slice_id, rst_n assertion and
-release cycles, ring_rst_n assertion and release ring cycles (0xFFFFFFFF when absent),
-L (324), ring hops (1 slice, 9 top), broadcasts, sample periods, the step sizes of banks
-0 and 1 and slot_windows at the end of the run.
+release cycles, the first ring_rst_n assertion and release ring cycles (0xFFFFFFFF when
+absent), L, ring hops (1 slice, 9 top), broadcasts, sample periods, the step sizes of
+banks 0 and 1 and slot_windows at the end of the run, and the line count of ring_rst.hex.
+
+A commit that the generator cannot place before or after an in_slot register is run on
+both sides, and the case is kept only if every file comes out the same. In top/ring_banks
+these commits are followed by a slot with no candidate.
 
 | Bench | Run | clk cycles | Ring packets | Pulses | Candidates | Bytes |
 |---|---|---|---|---|---|---|
-| slice | workload | 8596 | 93 | 15 | 33 | 73027 |
-| slice | ring_banks | 13627 | 186 | 17 | 36 | 85349 |
-| slice | reset_clk | 10576 | 99 | 10 | 20 | 53603 |
-| slice | reset_ring | 7844 | 96 | 15 | 32 | 73095 |
-| slice | reset_both | 10576 | 99 | 9 | 20 | 53546 |
-| slice | limits | 14906 | 180 | 19 | 30 | 39525 |
-| slice | peak_sign | 8764 | 89 | 24 | 24 | 46523 |
-| slice | tag_wrap | 7844 | 89 | 14 | 20 | 72005 |
-| slice | kmiss | 9164 | 89 | 20 | 20 | 71227 |
-| top | workload | 9223 | 100 | 16 | - | 307858 |
-| top | ring_banks | 14119 | 197 | 18 | - | 349065 |
-| top | backtoback | 14315 | 229 | 7 | - | 166460 |
-| top | reset_clk | 10822 | 108 | 10 | - | 221344 |
-| top | reset_ring | 8682 | 102 | 15 | - | 307887 |
-| top | reset_both | 10822 | 107 | 11 | - | 221358 |
-| top | limits | 15115 | 185 | 21 | - | 182866 |
-| top | peak_sign | 14857 | 93 | 64 | - | 491853 |
-| top | lane_reuse | 8682 | 93 | 16 | - | 152943 |
-| top | slot_edge | 33061 | 93 | 132 | - | 1397284 |
+| slice | workload | 8596 | 93 | 15 | 33 | 73094 |
+| slice | ring_banks | 17526 | 220 | 22 | 39 | 96484 |
+| slice | reset_clk | 10576 | 99 | 10 | 20 | 53670 |
+| slice | reset_ring | 20047 | 124 | 42 | 67 | 156793 |
+| slice | reset_both | 10576 | 99 | 9 | 20 | 53626 |
+| slice | limits | 14906 | 180 | 19 | 30 | 39592 |
+| slice | peak_sign | 8764 | 89 | 24 | 24 | 46590 |
+| slice | tag_wrap | 7844 | 89 | 14 | 20 | 72072 |
+| slice | kmiss | 9164 | 89 | 20 | 20 | 71294 |
+| top | workload | 9223 | 100 | 16 | - | 307925 |
+| top | ring_banks | 33405 | 268 | 35 | - | 578822 |
+| top | backtoback | 14315 | 229 | 7 | - | 166527 |
+| top | reset_clk | 10822 | 108 | 10 | - | 221411 |
+| top | reset_ring | 20576 | 158 | 42 | - | 683294 |
+| top | reset_both | 10822 | 107 | 11 | - | 221438 |
+| top | limits | 15115 | 185 | 21 | - | 182933 |
+| top | peak_sign | 14857 | 93 | 64 | - | 491920 |
+| top | lane_reuse | 8682 | 93 | 16 | - | 153010 |
+| top | slot_edge | 33061 | 93 | 132 | - | 1397351 |
 
 ## Contents
 
 - slice/workload: Noise on every antenna (sigma A/2.6 per component) and one peak of 1.2A to 1.8A per slice in every window, two slots of 16 windows with bank 1.
-- slice/ring_banks: Slots of 16 windows written over the ring, different weights, kernels and thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and counted, commits and status reads across slot boundaries.
+- slice/ring_banks: Slots of 16 windows written over the ring, different weights, kernels and thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and counted, commits and status reads across slot boundaries. At the change to bank 0 the last legal pulse of the bank 1 slot still reads its pattern at P2, while every tap of bank 1's pattern is rewritten from the boundary on: the writes are refused while the bank is busy and accepted after it, and a later bank 1 slot uses the new pattern.
 - slice/reset_clk: rst_n alone for 730 cycles in the middle of a cutting slot, with writes dropped during the reset and counted, 16 periods of pass-through after the release, then the bank re-armed without rewriting the weights and kernels.
-- slice/reset_ring: ring_rst_n alone for 8 ring cycles while the stream is cut, with the refused count read before and after (it is kept).
+- slice/reset_ring: ring_rst_n alone for 8 ring cycles while the stream is cut, with the refused count read before and after (it is kept). Then 12 more ring resets of 4 to 6 ring cycles, each after an odd number of writes to every node (the request and acknowledge toggles at 1), 74 ring cycles apart so that the ring edge moves across the clk period, with the refused counts read between them.
 - slice/reset_both: rst_n in the middle of a cutting slot, a write dropped and counted, then ring_rst_n inside the clk reset and released with it, 16 periods of pass-through, then the bank re-armed.
 - slice/limits: Zero background. A bank 0 slot at threshold 0xFFFF with full-scale samples, then bank 1 with weights near full scale, a kernel peak of 1.99 and the largest step size, so that b, beta, c and the sample path saturate; samples at s = A^2 and A^2 + 1; ties in the sorter; then bank 0 with A = 0, where the sorter's s >> 16 ranking keeps the first eight samples of a window.
 - slice/peak_sign: Zero background and one isolated peak of 1.2A to 3A at a random phase on every antenna, 13 periods apart, with weights of 1/sqrt(8), a unit kernel peak and a step size of 1, so that every output peak falls to A within 1% of A.
 - slice/tag_wrap: Peaks in the last period of a window (offset 7) every second window, so each lane takes a pulse every 32 periods, the length of the delay line and of the window tag; some peaks at offset 0; noise at A/4.
 - slice/kmiss: A peak of 3A at offset 7 of a window, and in the next window eight samples of 1.02A to 1.1A at periods 3 to 6 and one of 0.5A at period 0 whose phase is opposite to the first pulse's tap; the pulse raises it to about 1.4A, above the kept eight, and the detector misses it. Repeated in three windows. Then two slots of eight samples of equal s >> 16 in every second window, so that the picking order alone decides the candidate.
 - top/workload: Noise on every antenna (sigma A/2.6 per component) and one peak of 1.2A to 1.8A per slice in every window, two slots of 16 windows with bank 1.
-- top/ring_banks: Slots of 16 windows written over the ring, different weights, kernels and thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and counted, commits and status reads across slot boundaries.
+- top/ring_banks: Slots of 16 windows written over the ring, different weights, kernels and thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and counted, commits and status reads across slot boundaries. At the change to bank 0 the last legal pulse of the bank 1 slot still reads its pattern at P2, while every tap of bank 1's pattern is rewritten from the boundary on: the writes are refused while the bank is busy and accepted after it, and a later bank 1 slot uses the new pattern. Before that slot, four writes to slice 7 are followed 32 ring cycles later by the commit, which executes shortly before the boundary, and slice 7's refused count is read. Then pairs of slots of four windows, each with a commit to the other bank that executes well after the first in_slot, well before it, or within a few cycles of it. Where the model cannot tell the boundary, the first slot of the pair has no candidate and both outcomes give the same vectors.
 - top/backtoback: Weights of bank 1 sent back to back to every slice, then again back to back to slices 2 and 5 alone with their own array phases, then a slot with peaks in every slice.
 - top/reset_clk: rst_n alone for 730 cycles in the middle of a cutting slot, with writes dropped during the reset and counted, 16 periods of pass-through after the release, then the bank re-armed without rewriting the weights and kernels.
-- top/reset_ring: ring_rst_n alone for 8 ring cycles while the stream is cut, with the refused count read before and after (it is kept).
+- top/reset_ring: ring_rst_n alone for 8 ring cycles while the stream is cut, with the refused count read before and after (it is kept). Then 12 more ring resets of 4 to 6 ring cycles, each after an odd number of writes to every node (the request and acknowledge toggles at 1), 74 ring cycles apart so that the ring edge moves across the clk period, with the refused counts read between them.
 - top/reset_both: rst_n in the middle of a cutting slot, a write dropped and counted, then ring_rst_n inside the clk reset and released with it, 16 periods of pass-through, then the bank re-armed.
 - top/limits: Zero background. A bank 0 slot at threshold 0xFFFF with full-scale samples, then bank 1 with weights near full scale, a kernel peak of 1.99 and the largest step size, so that b, beta, c and the sample path saturate; samples at s = A^2 and A^2 + 1; ties in the sorter and between slices 3 and 6; then bank 0 with A = 0, where the sorter's s >> 16 ranking keeps the first eight samples of a window.
 - top/peak_sign: Zero background and one isolated peak of 1.2A to 3A at a random phase on every antenna, 13 periods apart, with weights of 1/sqrt(8), a unit kernel peak and a step size of 1, so that every output peak falls to A within 1% of A.
