@@ -34,6 +34,11 @@ set timing_driven_placement 1
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
 set detail_max_displacement {150 150}
 
+# Global routing
+# Without timing in view the router took the row 0 sample inputs down the spine on M2 and M3
+# (1 ns of wire in top run 6), where the bus plan runs them on M7 over the slices.
+set critical_nets_percentage 10
+
 # Hardened blocks inside this level, as placed and abstracted
 set block_dir [file normalize [file join $::env(FLOW_DIR) .. build cfr_slice]]
 set block_lefs [list $block_dir/cfr_slice.lef]

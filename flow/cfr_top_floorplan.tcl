@@ -212,13 +212,21 @@ spread_pins $ring_in vertical 0 [expr {$middle_1 - 6.0}] [expr {$middle_1 + 6.0}
 spread_pins $ring_out vertical 0 [expr {$middle_2 - 6.0}] [expr {$middle_2 + 6.0}]
 spread_pins {ring_clk ring_rst_n} vertical 0 [expr {$middle_1 + 8.0}] [expr {$middle_1 + 10.0}]
 
-# Test ports on the west edge beside the row whose slice holds each chain
-for {set slice 0} {$slice < 8} {incr slice} {
-    set middle [expr {[lindex $row_y [expr {$slice / 2}]] + $slice_height / 2}]
-    set low [expr {4 * $slice}]
-    set offset [expr {$slice % 2 == 0 ? -40.0 : 20.0}]
-    spread_pins [concat [bit_range scan_in [expr {$low + 3}] $low] [bit_range scan_out [expr {$low + 3}] $low]] \
-        vertical 0 [expr {$middle + $offset}] [expr {$middle + $offset + 16.0}]
+# Test ports on the west edge, level with a channel
+# No top wire can cross a slice on M2 to M6, so each chain runs from the west edge along a
+# channel and then beside the spine to its slice's pins. Rows 0 and 1 use the channel between
+# them, rows 2 and 3 theirs.
+foreach rows {{0 1} {2 3}} {
+    set lower [lindex $rows 0]
+    set bottom [expr {[lindex $row_y $lower] + $slice_height}]
+    set names {}
+    foreach row $rows {
+        foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+            set low [expr {4 * $slice}]
+            lappend names {*}[bit_range scan_in [expr {$low + 3}] $low] {*}[bit_range scan_out [expr {$low + 3}] $low]
+        }
+    }
+    spread_pins $names vertical 0 [expr {$bottom + 0.5}] [expr {$bottom + $channel - 0.5}]
 }
 set middle [expr {[lindex $row_y 1] + $slice_height + $channel / 2}]
 spread_pins [list scan_en scan_mode "scan_in\[32\]" "scan_out\[32\]" "scan_in\[33\]" "scan_out\[33\]"] \

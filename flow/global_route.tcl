@@ -19,8 +19,13 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer 0.25
 
 # Route
 set congestion_report $build_dir/7_global_route_congestion.rpt
+# Route the level's most critical nets first, where its settings ask for it
+set route_args {}
+if {[info exists critical_nets_percentage]} {
+    lappend route_args -critical_nets_percentage $critical_nets_percentage
+}
 pin_access
-global_route -congestion_report_file $congestion_report -verbose
+global_route {*}$route_args -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_corner_timing $corners $build_dir/7_global_route_timing.rpt
 
