@@ -253,4 +253,5 @@ signoff:
 	$(MAKE) --no-print-directory netlist-sim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory script-tests || status=1; \
+	$(MAKE) --no-print-directory probes || status=1; \
 	exit $$status

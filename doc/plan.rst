@@ -401,12 +401,12 @@ replaced these figures as follows (records in the runs folder).
      - Run
    * - Slice cells after synthesis
      - 29,000
-     - 71,363
-     - slice run 5
+     - 71,994
+     - slice run 6
    * - Slice flip-flops
      - 3,500
      - 6,901
-     - slice run 5
+     - slice run 6
    * - Slice cell area with macros
      - 
      - 10,728 µm²
@@ -414,19 +414,19 @@ replaced these figures as follows (records in the runs folder).
    * - Slice outline at 53%
      - 95 x 95 µm
      - 145.152 x 144.720 µm
-     - slice run 5
+     - slice run 6
    * - Spine cells (the top's own logic)
      - 14,000
-     - 23,555
-     - top run 5
+     - 23,913
+     - top run 6
    * - Top outline (bounding box of the L)
      - 301 x 416 µm
-     - 435.456 x 617.760 µm
-     - top run 5
+     - 443.232 x 617.760 µm
+     - top run 6
    * - Notch in the south-east corner
      - 75 x 139 µm
-     - 109.080 x 205.200 µm
-     - top run 5
+     - 110.808 x 205.200 µm
+     - top run 6
 
 The slice is about 2.5 times its planned count. Its multipliers dominate:
 each kernel lane's P2 product, the shared P1 product, the detector's

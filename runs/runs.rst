@@ -154,6 +154,24 @@ them exist.
      - 2,849 edges
      -
      - 26,700 cells
+   * - slice run 6
+     - slice
+     - GDS, sign-off
+     - −0.1
+     - −0.1
+     - 0 (SS and FF)
+     - 0
+     - 0
+     - 11,688 µm², 57.5%
+   * - top run 6
+     - top
+     - detailed route, unfinished
+     - −1,028 (global route)
+     - −194,629
+     - −106 (FF, global route)
+     - 0
+     - 11,583 (first pass)
+     - 23,913 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -8,77 +8,84 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed antenna slice](runs/slice_run_5.png)
+![Routed antenna slice](runs/slice_run_6.png)
 
-The design is **not signed off**. This state is the first full pass of the
-slice and the start of the top's: the slice is routed to GDS and has been
-through a whole `signoff run` (SIGNOFF FAIL, see *Open*), and the top is
-placed with its clock tree built, but its global route did not converge.
-The RTL is not frozen yet, because the four-state simulation asks for one
-more change.
+The design is **not signed off**. The antenna slice is routed to GDS with
+its hand-off views (slice run 6) and has been through a whole `signoff run`
+(slice sign-off 2, see *Open*). The top has been placed, given its clock
+tree and routed globally without overflow (top run 6), but its routed
+timing misses by about 1 ns on the row 0 sample inputs, so it has no GDS
+and no sign-off run yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 1e859aa. The sample latency is 325 cycles from
+`in_iq` to `out_iq` at the top ports on all 64 antennas (324 at a slice's
+own ports), with a delay line of D = 32 sample periods. At the 53%
+utilization target the slice outline is 145.152 x 144.720 µm, a die area
+of 21,006 µm². A later change to the RTL is an ECO.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`, on
-the commits given there. Timing is at SS with 5% derates and 25 ps setup
-uncertainty. Figures that rest on the SRAMs' typical-only view are estimates.
+Figures come from the runs named in the last column, recorded in `runs/`,
+with the commits given there. Timing is at SS with 5% derates and 25 ps
+setup uncertainty. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slice after placement | WNS no worse than −41 ps | −26.4 ps | slice run 5 |
-| Main clock, slice routed, extracted | setup and hold met at SS and FF | setup −1.8 ps at SS (2 endpoints), hold met at SS and FF in func | slice sign-off 1 |
-| Main clock, spine after placement | WNS no worse than −41 ps | +1.2 ps (all top paths) | top placement 5 |
-| Main clock, top after clock tree | met | −98.3 ps (W3 sample output to the south port) | top run 5 |
-| Slice routing | no DRC marker | 0 markers, 0 antenna violations; signoff drc, lvs and routing pass | slice run 5, slice sign-off 1 |
-| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 1.81% VDD, 1.83% VSS at 59 mW | slice sign-off 1 |
-| Slice utilization | 53% | 52.8% at the floorplan, 57% routed | slice run 5 |
-| SLVT share | at most 28% at each level | slice 23.1%, top 17.7% | slice run 5, top placement 5 |
-| Channels between slice rows | at most 12 µm | 8.64 µm | top placement 5 |
-| Slice cells (plan) | about 29,000 | 71,363 | slice run 5 |
-| Spine cells (plan) | about 14,000 | 23,555 | top run 5 |
+| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | func setup −0.09 ps at SS (1 endpoint), shift hold −5.5 ps at FF (99 beam inputs), all else met | slice sign-off 2 |
+| Main clock, top after clock tree | met | −21.9 ps at SS (spine half station to the centre), hold met | top run 6 |
+| Main clock, top after global route | met | −1,028 ps at SS on the row 0 sample inputs, routed down the spine on M2 and M3 | top run 6 |
+| Slice routing | no DRC marker | 0 markers, 0 antenna violations | slice run 6 |
+| Top global route | no overflow | no overflow (2,849 edges in top run 5) | top run 6 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | see slice sign-off 2 | slice sign-off 2 |
+| Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 |
+| SLVT share | at most 28% at each level | slice 15.8%, top 8.4% | slice run 6, top run 6 |
+| Channels between slice rows | at most 12 µm | 8.64 µm | top run 6 |
+| Slice cells (plan) | about 29,000 | 71,994 after synthesis | slice run 6 |
+| Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed slice in the synthesized top |
-| Sample latency | equal on all 64 antennas, as specified (324) | 324 on all 64 | netlist simulation, routed slice in the synthesized top |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed slice in the synthesized top (slice run 5) |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 in the RTL; the netlist run measured 324 before the output registers | latency bench on the RTL; netlist simulation of slice run 5 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 27 and 19 | signoff mutants |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the placed top | scan shift simulation |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice | scan shift simulation, slice run 6 |
+| Four-state reset | no control output unknown after reset | 41 of 41 known at both levels | four-state simulation, slice run 6 netlist and top synthesis |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface, review table, bus plan and integration
-  notes in `doc/`, and
-  the bit-exact model in `model/`, which writes every bench vector.
-- The RTL of both levels at full size, benches whose runs all pass, mutants
-  and coverage in CI.
+- The specification, interface, review table (with the four cases of the
+  second review as rows 23 to 26), bus plan and integration notes in
+  `doc/`, and the bit-exact model in `model/`, which writes every bench
+  vector.
+- The RTL of both levels at full size and frozen, benches whose runs all
+  pass, hierarchical bench probes, mutants and coverage in CI.
 - Constraints by level and mode, with the one rebudget of the sample ports
   (660 ps in, 650 ps out, hold 40 ps in), recorded in the specification and
   in `signoff/cfr_slice.toml`.
 - The flow for both levels, one script a stage: synthesis, floorplan, power
   grid, placement, clock tree, global and detailed routing, a timing ECO on
   the routed database, fill, extraction and GDS, and the hand-off views.
-- Placed timing within 5% of the period at SS for the slice and the spine.
+- The slice to GDS with its views, through a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`:
 
-- The slice's sign-off items that the first whole run left open (slice
-  sign-off 1): setup misses by 1.8 ps at SS, the 68 feedthrough ports have no
-  buffer, one clock pin has 69.8 ps of slew at TT (limit 60), and the static
-  IR drop is 1.8% against the slice's 0.5% share. Shift-mode hold and
-  removal, which failed in that run, pass on the corrected shift SDC.
-- The top's global route, which ended with 2,849 overflowed edges along the
-  outer edge of E0, where unused feedthrough pins face the notch edge of the
-  die, then its detailed routing, ECO, GDS and sign-off run. The W3 sample outputs miss by 98 ps
-  after the clock tree, on an unrepeated M7 run over three slices.
-- Flat timing across both levels, the netlist simulations and the scan shift
-  on the routed netlists.
-- The four-state simulation: `candidate[214]` goes unknown after reset at
-  both levels, because the P1 tap register `first_tap` has no reset and an
-  unknown tap times a zero coefficient stays unknown in gates. The fix is a
-  reset on that register, which is the last RTL change before the freeze.
+- The slice's remaining sign-off items (slice sign-off 2): a 0.09 ps setup
+  miss at SS, shift-mode hold on 99 beam inputs at FF (5.5 ps at worst),
+  and the items listed in `signoff/pending`.
+- The top: its routed timing. The router took the row 0 sample inputs down
+  the spine on M2 and M3 (1 ns of wire) instead of on M7 over the slices,
+  and the test ports on the west edge forced chains across the slices.
+  Top run 7, with the test ports level with the channels and the critical
+  nets routed with their resistance in view, was started and not finished.
+  Then the top's detailed route, ECO, GDS and sign-off run.
+- Flat timing across both levels, the netlist simulations and the scan
+  shift on the routed top netlist.
 
 ## Test
 
@@ -87,7 +94,8 @@ make check
 ```
 
 `.ci/run` calls this command. It runs `signoff lock`, the design, bench,
-coverage and mutant checks of both levels, the flow of `cfr_slice` through
+coverage and mutant checks of both levels, the benches' hierarchical probes
+(`scripts/probe_checks.sh`), the flow of `cfr_slice` through
 global placement with its gate, `signoff run --early` on both levels and the
 floorplan check (with a damaged database that it must reject). It prints
 `N passed, M failed` last.
@@ -116,6 +124,7 @@ The project's own checks, which `make signoff` also runs:
 | `make targets LEVEL=...` | utilization, SLVT share, channel widths and outline against the specification |
 | `make netlist-sim` | loop round trip and the 64 sample latencies in the top's netlist |
 | `make flat-timing` | both levels flat with extracted parasitics, at SS and FF in both modes |
+| `make probes` | both benches with their checks on internal registers, every run |
 | `make script-tests` | each of these on a damaged input, where it must fail |
 
 ## Tools
