@@ -34,7 +34,8 @@ set_output_delay {*}$clk_reference -max 5000 [get_ports {candidate[*]}]
 set_output_delay {*}$clk_reference -min 0 [get_ports {candidate[*]}]
 set from_station [get_ports {beam[*] slot_sync[*]}]
 set_input_delay {*}$clk_reference -max 5000 $from_station
-set_input_delay {*}$clk_reference -min 0 $from_station
+# The broadcast leaves the same station register in both modes, so it keeps its 20 ps hold budget here.
+set_input_delay {*}$clk_reference -min 20 $from_station
 
 # Interfaces on ring_clk
 

@@ -165,7 +165,7 @@ them exist.
      - 11,688 µm², 57.5%
    * - top run 6
      - top
-     - detailed route, unfinished
+     - detailed route, stopped
      - −1,028 (global route)
      - −194,629
      - −106 (FF, global route)

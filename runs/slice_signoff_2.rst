@@ -38,8 +38,9 @@ The functional setup miss is 0.09 ps on one endpoint. The shift-mode hold
 misses are on the broadcast inputs, whose shift-mode hold budget was 0 ps
 while the functional one is 20 ps. The broadcast leaves the same station
 register in both modes, so the shift SDC and the configuration now give it
-20 ps as well. A rerun of the slack check on the same layout judges that
-change (slice slack 6 in the runs table).
+20 ps as well. A rerun of ``--only slack`` on the same layout with that
+change passed 41 of 42 items, every hold item included, and left only the
+0.09 ps setup miss.
 
 Results
 -------

@@ -27,6 +27,7 @@ Tool lines
                 Timing SS hold: wns -20.4 tns -72.2
                 Timing FF hold: wns -106.0 tns -5466.1
    7_route      [INFO DRT-0199]   Number of violations = 11583.   (first pass)
+                    Completing 50% with 6490 violations.   (second pass, stopped)
 
 Diagnosis
 ---------
@@ -89,5 +90,7 @@ Figures
      -
      - 8.4%
 
-Not run on this database: the ECO, GDS, sign-off, flat timing and the
-netlist simulations.
+The detailed route was stopped halfway through its second pass, after
+50 minutes, since the timing had to be fixed at global routing first. Not
+run on this database: the ECO, GDS, sign-off, flat timing and the netlist
+simulations.

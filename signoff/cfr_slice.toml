@@ -97,10 +97,11 @@ name = ["candidate"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# The broadcast leaves the same station register as in the functional mode.
 [[timing.port]]
 name = ["beam", "slot_sync"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.02, 5.0]
 
 # Ring between nodes: each node has 2.975 ns from its register to its output pin, the top 1 ns.
 # The node number is tied at the top and read only by the ring node.

@@ -34,12 +34,12 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | func setup −0.09 ps at SS (1 endpoint), shift hold −5.5 ps at FF (99 beam inputs), all else met | slice sign-off 2 |
+| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | func setup −0.09 ps at SS (1 endpoint), all else met | slice sign-off 2 and its slack rerun |
 | Main clock, top after clock tree | met | −21.9 ps at SS (spine half station to the centre), hold met | top run 6 |
 | Main clock, top after global route | met | −1,028 ps at SS on the row 0 sample inputs, routed down the spine on M2 and M3 | top run 6 |
 | Slice routing | no DRC marker | 0 markers, 0 antenna violations | slice run 6 |
 | Top global route | no overflow | no overflow (2,849 edges in top run 5) | top run 6 |
-| Static IR drop, slice | at most 0.5% (its share of 2.5%) | see slice sign-off 2 | slice sign-off 2 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.76% VDD, 0.79% VSS at 59 mW | slice sign-off 2 |
 | Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 |
 | SLVT share | at most 28% at each level | slice 15.8%, top 8.4% | slice run 6, top run 6 |
 | Channels between slice rows | at most 12 µm | 8.64 µm | top run 6 |
@@ -47,8 +47,8 @@ estimates.
 | Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed slice in the synthesized top (slice run 5) |
-| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 in the RTL; the netlist run measured 324 before the output registers | latency bench on the RTL; netlist simulation of slice run 5 |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed slice of slice run 6 in the synthesized top of top run 6 |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, routed slice of slice run 6 in the synthesized top of top run 6 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 27 and 19 | signoff mutants |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice | scan shift simulation, slice run 6 |
@@ -76,8 +76,8 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - The slice's remaining sign-off items (slice sign-off 2): a 0.09 ps setup
-  miss at SS, shift-mode hold on 99 beam inputs at FF (5.5 ps at worst),
-  and the items listed in `signoff/pending`.
+  miss at SS on one endpoint, and the static drop of 0.76% (VDD) and 0.79%
+  (VSS) against the slice's 0.5% share.
 - The top: its routed timing. The router took the row 0 sample inputs down
   the spine on M2 and M3 (1 ns of wire) instead of on M7 over the slices,
   and the test ports on the west edge forced chains across the slices.
