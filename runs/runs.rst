@@ -172,6 +172,15 @@ them exist.
      - 0
      - 11,583 (first pass)
      - 23,913 cells
+   * - top run 7
+     - top
+     - global route, repair unfinished
+     - −1,263 (global route, before repair)
+     - −434,694
+     - −223 (FF, before repair)
+     - 0
+     -
+     - 
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -81,8 +81,10 @@ Open, each with its figure in `signoff/pending`:
 - The top: its routed timing. The router took the row 0 sample inputs down
   the spine on M2 and M3 (1 ns of wire) instead of on M7 over the slices,
   and the test ports on the west edge forced chains across the slices.
-  Top run 7, with the test ports level with the channels and the critical
-  nets routed with their resistance in view, was started and not finished.
+  Top run 7 put the test ports level with the channels (clock tree within
+  5.7 ps, no overflow), but routing the critical nets with their resistance
+  in view did not help the inputs (−1,263 ps before repair), and its repair
+  did not finish.
   Then the top's detailed route, ECO, GDS and sign-off run.
 - Flat timing across both levels, the netlist simulations and the scan
   shift on the routed top netlist.
