@@ -42,8 +42,12 @@ set timing_driven_placement 1
 set detail_max_displacement {150 150}
 
 # Clock tree
-# The output registers get a tree of their own, delayed until their mean clock arrival is
-# port_early_ps before the mean of all registers, and each slice clock pin a buffer of its own.
+# Each slice clock pin gets a buffer of its own, and the slice clock pins are balanced by delay
+# cells to the registers' mean arrival less the slice's insertion delay. The output registers stay
+# on the register tree: on a tree of their own (top run 11) they arrived 443 ps after the other
+# registers, and the tree builder's latency balancing delayed the whole clock to match. With
+# port_tree_of_own set, they get that tree, the builder's delay buffers are taken out, and the tree
+# is balanced to port_early_ps before the registers' mean arrival.
 set cts_script $::env(FLOW_DIR)/cfr_top_cts.tcl
 set port_register_patterns {out_iq* out_valid* out_first*}
 set port_register_clocks {clk}
@@ -51,6 +55,8 @@ set port_delay_cell BUFx4_ASAP7_75t_L
 set port_root_cell BUFx12f_ASAP7_75t_L
 set port_early_ps 10.0
 set block_clock_pins {clk ring_clk}
+set port_tree_of_own 0
+set balanced_clock_ports {clk ring_clk}
 
 # Global routing
 # The slices' obstructions reach M6. With M7 as the router's top layer, the global router also
@@ -62,6 +68,9 @@ set grt_guard_layer M8
 set route_script $::env(FLOW_DIR)/cfr_top_route.tcl
 set edge_blockage_layer M7
 set edge_blockage_width 0.7
+# Nets that global routing sends more than 1.5 times their pins' span plus 30 um are routed again.
+set detour_ratio 1.5
+set detour_extra_um 30.0
 # Route the most critical nets first, with their resistance in view
 set critical_nets_percentage 10
 

@@ -27,6 +27,9 @@ proc port_registers {} {
 proc cts_before {} {
     set ::port_clock_pins {}
     set ::port_clock_root ""
+    if {!$::port_tree_of_own} {
+        return
+    }
     foreach inst [port_registers] {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] ne "CLK"} {
@@ -84,12 +87,39 @@ proc port_root {} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clk_ports]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
     foreach iterm $::port_clock_pins {
         $iterm connect $net
     }
+    [$buffer findITerm A] connect $root_net
     puts "Clock: [llength $::port_clock_pins] port registers on clk_ports, from clkbuf_ports_root beside [$port getName]"
+}
+
+# After the tree: take out the tree builder's delay buffers
+# Its latency balancing matched the whole clock to the output registers' tree and raised every
+# register's arrival by about 320 ps (top run 11). The parts of the tree are balanced by
+# balance_clock_groups instead.
+proc cts_after {} {
+    if {!$::port_tree_of_own} {
+        return
+    }
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        foreach iterm [$output getITerms] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbNet_destroy $output
+        incr count
+    }
+    puts "Clock: $count delay buffers of the tree builder taken out"
 }
 
 # Mean clock arrival at SS of the registers of one clock, and of the port registers among them
@@ -120,31 +150,211 @@ proc clock_means {clock} {
     return [list $mean $port_mean $spread]
 }
 
-# Delay the port tree until its mean arrival is within a step of the target, the mean less the
-# level's early margin. Needs the constraints read and the clocks propagated.
-proc balance_port_tree {clock delay_cell early_ps} {
+# Insertion delay of a hardened block's clock pin in its slow-corner timing view: the middle of the
+# view's min_clock_tree_path and max_clock_tree_path
+proc block_insertion_ps {pin} {
+    set file [lindex [block_libraries SS] 0]
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "Clock: no pin $pin in $file"
+    }
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string cat {timing_type : } $kind {;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp -start $start $pattern $text -> value]} {
+            error "Clock: no $kind for pin $pin in $file"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Clock sinks below a pin: register clock pins and block clock pins
+proc clock_sinks {iterms} {
+    set sinks {}
+    set pending $iterms
+    while {[llength $pending] > 0} {
+        set iterm [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend pending $load
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Input pins from the clock port down to a sink, the sink last
+proc clock_path {sink} {
+    set path [list $sink]
+    set net [$sink getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "Clock: net [$net getName] has no driver"
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            error "Clock: [$driver getName] has no clock input"
+        }
+        set path [linsert $path 0 $input]
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# Balance the parts of a clock's tree against each other with delay cells
+# The sinks below a clock port fall into groups: the registers, the port registers where they have a
+# tree of their own, and each kind of block clock pin. A group's lateness is
+# the mean, over its sinks, of the clock arrival less its target: the registers' mean arrival for a
+# register, that mean less port_early_ps for a port register, and that mean less the block's insertion
+# delay for a block clock pin. The earliest group gets one delay cell at a time, ahead of the lowest
+# pin that all its sinks share, until all groups are within one cell of the latest. Needs the
+# constraints read and the clocks propagated.
+proc balance_clock_groups {port delay_cell early_ps} {
     set block [ord::get_db_block]
-    set root [$block findInst clkbuf_ports_root]
-    set input [$root findITerm A]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "Clock: no port $port"
+    }
+    set ports [dict create]
+    foreach inst [port_registers] {
+        dict set ports $inst 1
+    }
+
+    # Group the sinks, and find each group's shared pin
+    set loads [lmap iterm [[$bterm getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set members [dict create]
+    set paths [dict create]
+    foreach sink [clock_sinks $loads] {
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set group "block [[$sink getMTerm] getName]"
+        } elseif {$::port_tree_of_own && [dict exists $ports $inst]} {
+            set group ports
+        } else {
+            set group registers
+        }
+        dict lappend members $group $sink
+        dict lappend paths $group [clock_path $sink]
+    }
+    if {![dict exists $members registers]} {
+        error "Clock: no register below $port outside the port registers"
+    }
+    set roots [dict create]
+    dict for {group group_paths} $paths {
+        set shared [lindex $group_paths 0]
+        foreach path [lrange $group_paths 1 end] {
+            set length 0
+            while {$length < [llength $shared] && $length < [llength $path] && [lindex $shared $length] eq [lindex $path $length]} {
+                incr length
+            }
+            set shared [lrange $shared 0 [expr {$length - 1}]]
+        }
+        if {[llength $shared] == 0} {
+            error "Clock: the $group below $port share no pin"
+        }
+        dict set roots $group [lindex $shared end]
+    }
+    dict for {group root} $roots {
+        dict for {other other_paths} $paths {
+            if {$other eq $group} {
+                continue
+            }
+            foreach path $other_paths {
+                if {[lsearch -exact $path $root] >= 0} {
+                    puts "Clock: the $group below $port share [[$root getInst] getName] with the $other, so they stay as built"
+                    dict unset roots $group
+                    break
+                }
+            }
+            if {![dict exists $roots $group]} {
+                break
+            }
+        }
+    }
+    if {[dict size $roots] < 2} {
+        puts "Clock: $port has [dict size $roots] group to balance"
+        return
+    }
+
     set step 0
     while {1} {
         estimate_parasitics -placement
-        lassign [clock_means $clock] mean port_mean spread
-        set late [expr {$port_mean - ($mean - $early_ps)}]
-        puts [format "Clock: port registers' mean %.1f ps (%.1f to %.1f), all registers %.1f ps, %d delay cells" \
-            $port_mean {*}$spread $mean $step]
-        if {$late > -10.0 || $step >= 40} {
+        set arrivals [dict create]
+        foreach sink [dict get $members registers] {
+            dict lappend arrivals registers [get_property [sta_pin $sink] arrival_max_rise]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict get $arrivals registers]] / [llength [dict get $arrivals registers]]}]
+        set lateness [dict create]
+        set report {}
+        dict for {group root} $roots {
+            set total 0.0
+            foreach sink [dict get $members $group] {
+                set arrival [get_property [sta_pin $sink] arrival_max_rise]
+                switch -glob $group {
+                    registers {set target $mean}
+                    ports {set target [expr {$mean - $early_ps}]}
+                    default {set target [expr {$mean - [block_insertion_ps [lindex $group 1]]}]}
+                }
+                set total [expr {$total + $arrival - $target}]
+            }
+            dict set lateness $group [expr {$total / [llength [dict get $members $group]]}]
+            lappend report [format "%s (%d) %+.1f ps" $group [llength [dict get $members $group]] [dict get $lateness $group]]
+        }
+        puts [format "Clock: %s registers' mean %.1f ps, %d delay cells: %s" $port $mean $step [join $report ", "]]
+        set earliest ""
+        set latest ""
+        dict for {group late} $lateness {
+            if {$earliest eq "" || $late < [dict get $lateness $earliest]} {
+                set earliest $group
+            }
+            if {$latest eq "" || $late > [dict get $lateness $latest]} {
+                set latest $group
+            }
+        }
+        set gap [expr {[dict get $lateness $latest] - [dict get $lateness $earliest]}]
+        if {$gap < 12.0 || $step >= 60} {
             break
         }
         incr step
-        lassign [pin_centre [$input getBBox]] x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin $input]] \
+        set root [dict get $roots $earliest]
+        lassign [pin_centre [$root getBBox]] x y
+        # The port registers' chain keeps the names that the ECO's rebalancing looks for
+        set name ${port}_$step
+        if {$earliest eq "ports"} {
+            set name ports_$step
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin $root]] \
             -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
-            -buffer_name clkdelay_ports_$step -net_name clk_ports_delay_$step
+            -buffer_name clkdelay_$name -net_name clk_${name}_delay
     }
-    if {$late > 20.0} {
-        puts [format "Clock: the port registers arrive %.1f ps after their target" $late]
+    if {$gap >= 12.0} {
+        puts [format "Clock: the groups below %s are still %.1f ps apart" $port $gap]
     }
 }
 
@@ -186,6 +396,9 @@ proc buffer_block_clock_pins {cell pins} {
 # extracted parasitics until they are routed again. Returns the nets whose wires are to be routed
 # again. Needs the constraints, the clocks and the SPEF read.
 proc rebalance_port_tree {clock delay_cell early_ps} {
+    if {!$::port_tree_of_own} {
+        return {}
+    }
     set block [ord::get_db_block]
     set root [$block findInst clkbuf_ports_root]
     if {$root eq "NULL"} {

@@ -97,3 +97,93 @@ proc nets_in_violations {report} {
     close $file
     return $names
 }
+
+# Manhattan span of a net's pins, in database units
+proc net_pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Length of a net's global route: each guide runs along its long side
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {abs(([$box xMax] - [$box xMin]) - ([$box yMax] - [$box yMin]))}]
+    }
+    return $length
+}
+
+# Signal and clock nets whose global route is longer than ratio times their pins' span plus a length in um
+proc detoured_nets {ratio extra_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    set beyond 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set span [net_pin_span $net]
+        set length [guide_length $net]
+        if {$length > $ratio * $span + $extra_um * $dbu} {
+            lappend found $net
+            incr beyond [expr {$length - $span}]
+        }
+    }
+    puts [format "Routing: %d nets routed longer than %.1f times their pins' span plus %.0f um, %.0f um beyond their spans" \
+        [llength $found] $ratio $extra_um [expr {double($beyond) / $dbu}]]
+    return $found
+}
+
+# Route again the nets that the router's congestion passes sent round the slices
+# In top run 11, sample nets from the north edge to the bottom row went down the west edge strip on
+# M2 and M3, about 300 um further than the straight M7 path over the slices, which the incremental
+# router took once the nets were routed again. The incremental router only routes a net again when
+# its pins change, so the loads are taken off in one pass and put back in the next.
+proc reroute_detours {ratio extra_um} {
+    set nets [detoured_nets $ratio $extra_um]
+    if {[llength $nets] == 0} {
+        return
+    }
+    global_route -start_incremental
+    set held {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                lappend held [list $iterm $net]
+            }
+        }
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    foreach pair $held {
+        lassign $pair iterm net
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detoured_nets $ratio $extra_um
+}

@@ -50,6 +50,9 @@ set clock_buffers [lmap size {4 8 12f} {string cat BUFx${size}_ASAP7_75t_ $clock
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -repair_clock_nets
+if {[info exists cts_script]} {
+    cts_after
+}
 
 # Find the nets of a tree that drive registers, below its root net
 proc register_leaf_nets {root registers} {
@@ -156,7 +159,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 if {[info exists cts_script]} {
     buffer_block_clock_pins [lindex $clock_buffers end] $block_clock_pins
-    balance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps
+    foreach port $balanced_clock_ports {
+        balance_clock_groups $port $port_delay_cell $port_early_ps
+    }
     report_clock_skew -digits 1
 }
 

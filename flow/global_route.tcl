@@ -30,6 +30,10 @@ if {[info exists critical_nets_percentage]} {
 pin_access
 global_route {*}$route_args -congestion_report_file $congestion_report -verbose
 check_guard_layer
+if {[info exists detour_ratio]} {
+    reroute_detours $detour_ratio $detour_extra_um
+    check_guard_layer
+}
 estimate_parasitics -global_routing
 report_corner_timing $corners $build_dir/7_global_route_timing.rpt
 
