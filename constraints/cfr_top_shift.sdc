@@ -28,7 +28,7 @@ for {set chain 0} {$chain < 34} {incr chain} {
 }
 
 # Ports on clk, half the shift period
-set clk_in [get_ports [concat {in_iq[*] in_valid[*] in_first[*] in_slot rst_n} [lmap chain $clk_chains {string cat "scan_in\[$chain\]"}]]]
+set clk_in [get_ports [concat {in_iq[*] in_valid[*] in_first[*] in_slot} [lmap chain $clk_chains {string cat "scan_in\[$chain\]"}]]]
 set clk_out [get_ports [concat {out_iq[*] out_valid[*] out_first[*]} [lmap chain $clk_chains {string cat "scan_out\[$chain\]"}]]]
 set_input_delay {*}$clk_reference -max 5000 $clk_in
 set_input_delay {*}$clk_reference -min 0 $clk_in
@@ -36,12 +36,19 @@ set_output_delay {*}$clk_reference -max 5000 $clk_out
 set_output_delay {*}$clk_reference -min 0 $clk_out
 
 # Ports on ring_clk, half the shift period
-set ring_in [get_ports [concat {ring_in_data[*] ring_in_valid ring_rst_n} [lmap chain $ring_chains {string cat "scan_in\[$chain\]"}]]]
+set ring_in [get_ports [concat {ring_in_data[*] ring_in_valid} [lmap chain $ring_chains {string cat "scan_in\[$chain\]"}]]]
 set ring_out [get_ports [concat {ring_out_data[*] ring_out_valid} [lmap chain $ring_chains {string cat "scan_out\[$chain\]"}]]]
 set_input_delay {*}$ring_reference -max 5000 $ring_in
 set_input_delay {*}$ring_reference -min 0 $ring_in
 set_output_delay {*}$ring_reference -max 5000 $ring_out
 set_output_delay {*}$ring_reference -min 0 $ring_out
+
+# Resets
+# The reset ports stay inactive while the chains shift and reach the flops through the synchronizers'
+# bypass, so each is bounded by one shift period and has no hold or removal requirement, as inside
+# the slice.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # Chains never mix clocks, and the functional crossings keep the bound of the functional mode,

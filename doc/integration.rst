@@ -96,7 +96,9 @@ has four chains (three on ``clk``, one on ``ring_clk``), joined to the top's
 ``clk`` and chain 33 on ``ring_clk``. No chain mixes clocks. Scan flops of
 ASAP7 have an inverting output only, so a chain inverts when it holds an odd
 number of flops. ``scan_mode`` bypasses the reset synchronizers, so the reset
-pins act directly in test.
+pins act directly in test. ``rst_n`` and ``ring_rst_n`` must be held high
+while the chains shift: the shift constraints give them no hold or removal
+requirement, at the top as inside the slice.
 
 State of this delivery
 ----------------------
