@@ -383,30 +383,29 @@ slice run 5). Its Liberty view carries these as the clock pin's
 builder uses them to balance each slice's ``clk`` pin against the spine's
 registers.
 
-The top's ``clk`` tree has three parts, built in one run of the tree builder
-(flow/cfr_top_cts.tcl). The spine's registers have the main register tree.
-The 272 output registers, which stand beside their ports along the south edge
-and in the strip east of the column, are taken off the clock net before the
-tree is built and put on a net of their own (``clk_ports``) behind a buffer
-beside the ``clk`` port, so that they get a tree of their own. The slices'
-``clk`` pins are on the builder's macro tree, balanced with their insertion
-delay. After the tree is built, each slice ``clk`` and ``ring_clk`` pin gets
-a BUFx12f of its own 2 µm outside the slice's edge (in top run 9 one buffer
-drove four slice pins, with up to 722 ps of slew at the pin on the routed
-wires), and the root of the output registers' tree is delayed by BUFx4 cells
-until their mean arrival is within one step of 10 ps before the mean arrival
-of all the top's registers. The sign-off holds every register on a port path
-within 40.7 ps (5% of the period) of that mean. In the clock-tree stage of
-top run 11 this gave the output registers -37 to +36 ps from the mean at SS
-on estimated wires, against -8 to +63 ps with one tree for all registers
-(top run 10), and the slice clock pins 21 to 26 ps of slew, against 97 to
-280 ps. On the routed and extracted top (top sign-off 2) the output
-registers are within 40.7 ps of the mean at SS, but 72 ps off at TT and
-95 ps at FF, because the delay cells that balance their tree at SS scale
-with the corner while its long wires do not; and the tree builder's own
-latency balancing, which matched the rest of the clock to the output
-registers' tree, raised every register's clock arrival by about 320 ps.
-This structure is therefore not final.
+The top's ``clk`` tree is one register tree for the spine's registers and
+the 272 output registers, and a macro tree to the slices' ``clk`` pins, built
+in one run of the tree builder (flow/cfr_top_cts.tcl). After the tree is
+built, each slice ``clk`` and ``ring_clk`` pin gets a BUFx12f of its own 2 µm
+outside the slice's edge (in top run 9 one buffer drove four slice pins, with
+up to 722 ps of slew at the pin on the routed wires). The slice pins of each
+clock are then balanced by BUFx4 delay cells, ahead of the lowest pin that
+they share, to the mean arrival of the top's registers less the slice's
+insertion delay, the middle of the two clock-tree path values in its timing
+view. The sign-off holds every register on a port path within 40.7 ps (5% of
+the period) of that mean. On the routed database the ECO moves each clock
+leaf buffer whose output registers come more than 55, then 45, then 40 ps
+after the mean one level up the tree.
+
+Top run 11 gave the output registers a tree of their own, from a buffer beside
+the ``clk`` port. That tree reached them 443 ps after the other registers, and
+the tree builder's latency balancing delayed the whole clock to match it:
+every register's arrival rose by about 320 ps, and the delay cells that
+balanced the tree at SS left the output registers 72 ps and 95 ps off at TT
+and FF. Top run 12 returned to one register tree. In its clock-tree stage the
+registers' mean arrival is 553 ps at SS, the slice ``clk`` pins are 6 ps from
+their target, and the output registers are -7 to +64 ps from the mean, the
+latest at the south-west corner of the south edge.
 
 Sizes and area
 --------------

@@ -56,6 +56,9 @@ set port_root_cell BUFx12f_ASAP7_75t_L
 set port_early_ps 10.0
 set block_clock_pins {clk ring_clk}
 set port_tree_of_own 0
+# On the routed database, leaf buffers of output registers later than each limit in turn are moved
+# one level up the tree.
+set port_late_limits_ps {55.0 45.0 40.0}
 set balanced_clock_ports {clk ring_clk}
 
 # Global routing

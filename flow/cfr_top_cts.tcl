@@ -397,7 +397,16 @@ proc buffer_block_clock_pins {cell pins} {
 # again. Needs the constraints, the clocks and the SPEF read.
 proc rebalance_port_tree {clock delay_cell early_ps} {
     if {!$::port_tree_of_own} {
-        return {}
+        set nets {}
+        foreach limit $::port_late_limits_ps {
+            lappend nets {*}[advance_late_port_leaves $clock $limit]
+            # Later passes measure on estimated wires, since the moved leaves' nets have no extracted ones
+            estimate_parasitics -placement
+        }
+        lassign [clock_means $clock] mean port_mean spread
+        puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean on estimated wires" \
+            [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}]]
+        return [lsort -unique $nets]
     }
     set block [ord::get_db_block]
     set root [$block findInst clkbuf_ports_root]
@@ -459,4 +468,54 @@ proc rebalance_port_tree {clock delay_cell early_ps} {
     }
     puts "Clock: $count delay cells put in ahead of the port tree"
     return {}
+}
+
+# Hang each clock leaf buffer that drives port registers more than limit_ps after the registers'
+# mean arrival one level up the tree, on the net that feeds its driver
+# The output registers at the far corner of the south edge came 63 ps after the mean on one tree
+# (clock-tree stage of top run 12), against the sign-off's 40.7 ps. Passes at 55, 45 and 40 ps
+# brought them to 14 to 38 ps there, since each move also loads the upper net. Returns the nets
+# whose wires are to be routed again. Needs the constraints and the clocks read.
+proc advance_late_port_leaves {clock limit_ps} {
+    set ::port_clock_pins {}
+    foreach inst [port_registers] {
+        lappend ::port_clock_pins [$inst findITerm CLK]
+    }
+    lassign [clock_means $clock] mean port_mean spread
+    puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean of %.1f ps on the extracted wires" \
+        [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}] $mean]
+    set leaves [dict create]
+    foreach iterm $::port_clock_pins {
+        set late [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $mean}]
+        if {$late <= $limit_ps} {
+            continue
+        }
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                dict lappend leaves [$pin getInst] $late
+            }
+        }
+    }
+    set nets {}
+    dict for {leaf lateness} $leaves {
+        set input [$leaf findITerm A]
+        set parent_net [$input getNet]
+        set parent ""
+        foreach pin [$parent_net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set parent [$pin getInst]
+            }
+        }
+        if {$parent eq "" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL"} {
+            puts "Clock: [$leaf getName] has no buffer above it to bypass"
+            continue
+        }
+        set grand_net [[$parent findITerm A] getNet]
+        $input disconnect
+        $input connect $grand_net
+        lappend nets $parent_net $grand_net
+        puts [format "Clock: %s moved from %s to %s, for %d port registers up to %.1f ps late" [$leaf getName] \
+            [$parent_net getName] [$grand_net getName] [llength $lateness] [tcl::mathfunc::max {*}$lateness]]
+    }
+    return [lsort -unique $nets]
 }

@@ -50,6 +50,9 @@ set nets_to_route {}
 if {[info exists cts_script]} {
     source $cts_script
     set nets_to_route [rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps]
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
 }
 if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -verbose
