@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
 # The sign-off's extraction read setup up to 0.1 ps worse than this one on the slice (slice run 7),
 # so setup is repaired to a margin of a few picoseconds.
 set_route_layers
+# Load the routed database's guides into the global router first: an incremental session on a
+# detail-routed database starts with no routes, so the resizer's trees from them are empty, buffering
+# is skipped, and setup repair stops with RSZ-0074 at a load beside its driver (slice run 8).
+if {![grt::have_routes]} {
+    error "ECO: the routed database has no global route guides"
+}
 global_route -start_incremental
 
 # Bring the level's port registers back to their clock target on the extracted wires
@@ -57,8 +63,7 @@ if {[info exists cts_script]} {
 if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -verbose
 }
-# Repair can stop on a net whose incremental global route does not reach all its pins (RSZ-0074,
-# slice run 8). The routed database then goes on unchanged, and the log says so.
+# Where setup repair still stops, the routed database goes on unchanged, and the log says so.
 if {[catch {repair_setup 3.0} message]} {
     puts "ECO: setup repair stopped ($message), so the routed database goes on without the ECO"
     file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
@@ -106,7 +111,44 @@ puts "ECO: $changed cells added, resized or moved"
 global_route -end_incremental -congestion_report_file $build_dir/7_eco_congestion.rpt
 check_guard_layer
 set_detail_route_layers
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+
+# Route the changed nets
+# The router stops (DRT-1231) on a pin whose old wire reaches it only in a routing window that holds
+# none of its access points. That pin's net loses its wire and the route starts again.
+set drc_report $build_dir/7_eco_drc.rpt
+set route_attempts 0
+# Iterations past the eighth changed nothing on slice run 8, so each route stops there.
+set route_args [list -output_drc $drc_report -droute_end_iter 8 -verbose 1]
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    if {[incr route_attempts] > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error $message
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO: [$net getName] routed again, because the router found no access to $pin_name"
+}
+
+# Route the nets of the router's last violations again
+# New wires can clash with old ones at the routing windows' edges, which the router does not move
+# (65 violations left on slice run 8). The wires of every net in a violation are taken up.
+for {set round 1} {$round <= 2} {incr round} {
+    set stream [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    if {[llength $names] == 0} {
+        break
+    }
+    set count 0
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "ECO: round $round, $count nets of the router's violations routed again"
+    detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
     error "ECO: some nets are not routed"
 }
