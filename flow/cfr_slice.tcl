@@ -28,6 +28,10 @@ set place_density_margin 0.2
 set timing_driven_placement 0
 set detail_max_displacement {27 27}
 
+# The ECO on the routed database also repairs slew and capacitance on the extracted wires, since
+# slice run 8 ended with one pin 0.7 ps over the slew limit.
+set eco_repair_design 1
+
 # Hardened blocks inside this level
 set block_lefs {}
 proc block_libraries {corner} {

@@ -79,25 +79,6 @@ proc slice_edge_blockages {} {
     puts "Routing: $count new $::edge_blockage_layer blockages along the slices' pin edges"
 }
 
-# Signal nets named in a detailed router's violation report
-proc nets_in_violations {report} {
-    set names {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                error "Routing: $name in $report is no net"
-            }
-            if {![$net isSpecial] && [lsearch -exact $names $name] < 0} {
-                lappend names $name
-            }
-        }
-    }
-    close $file
-    return $names
-}
-
 # Manhattan span of a net's pins, in database units
 proc net_pin_span {net} {
     set xs {}

@@ -52,10 +52,9 @@ if {![grt::have_routes]} {
 global_route -start_incremental
 
 # Bring the level's port registers back to their clock target on the extracted wires
-set nets_to_route {}
 if {[info exists cts_script]} {
     source $cts_script
-    set nets_to_route [rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps]
+    rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -75,80 +74,37 @@ detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 global_connect
 
-# Reroute the nets of every added, resized or moved cell
+# Count the added, resized or moved cells
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-    }
-}
-# Route again the nets of the routed database's violations, with the level's blockages in place
-if {[info exists route_script]} {
-    source $route_script
-    slice_edge_blockages
-    foreach name [nets_in_violations $build_dir/7_route_drc.rpt] {
-        lappend nets_to_route [$block findNet $name]
-        puts "ECO: $name routed again"
-    }
-}
-foreach net $nets_to_route {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+        incr changed
     }
 }
 puts "ECO: $changed cells added, resized or moved"
+if {[info exists route_script]} {
+    source $route_script
+    slice_edge_blockages
+}
 global_route -end_incremental -congestion_report_file $build_dir/7_eco_congestion.rpt
 check_guard_layer
+
+# Take up every signal wire and route again from the guides
+# Routing only the changed nets left 65 violations on slice run 8, where new wires met old ones at the
+# routing windows' edges, and took 8 to 10 minutes an iteration without reducing them after the
+# third. The first detailed route of that slice, from the guides, ended with none.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set_detail_route_layers
-
-# Route the changed nets
-# The router stops (DRT-1231) on a pin whose old wire reaches it only in a routing window that holds
-# none of its access points. That pin's net loses its wire and the route starts again.
-set drc_report $build_dir/7_eco_drc.rpt
-set route_attempts 0
-# Iterations past the eighth changed nothing on slice run 8, so each route stops there.
-set route_args [list -output_drc $drc_report -droute_end_iter 8 -verbose 1]
-while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    if {[incr route_attempts] > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error $message
-    }
-    set net [[$block findITerm $pin_name] getNet]
-    odb::dbWire_destroy [$net getWire]
-    puts "ECO: [$net getName] routed again, because the router found no access to $pin_name"
+set route_args [list -output_drc $build_dir/7_eco_drc.rpt -verbose 1]
+if {[info exists detail_route_end_iteration]} {
+    lappend route_args -droute_end_iter $detail_route_end_iteration
 }
-
-# Route the nets of the router's last violations again
-# New wires can clash with old ones at the routing windows' edges, which the router does not move
-# (65 violations left on slice run 8). The wires of every net in a violation are taken up.
-for {set round 1} {$round <= 2} {incr round} {
-    set stream [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-    close $stream
-    if {[llength $names] == 0} {
-        break
-    }
-    set count 0
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    puts "ECO: round $round, $count nets of the router's violations routed again"
-    detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "ECO: some nets are not routed"
 }
