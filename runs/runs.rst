@@ -253,6 +253,24 @@ them exist.
      - 
      - routing check passes after the blockages were taken off
      - 
+   * - top run 12
+     - top
+     - global route, stopped in repair (global placement diverged)
+     - −3,805 (global route, after rerouting the detours)
+     - −575,641
+     - −734.7 (SS, before repair)
+     - 0 (after 50 extra iterations)
+     -
+     - 881,457 µm of wire
+   * - top run 13
+     - top
+     - global route on the placement of top runs 10 and 11; machine stopped in hold repair
+     - −221.7 (after setup repair; −747.1 before)
+     - 
+     - −301 (SS, before repair)
+     - 0 (after 50 extra iterations)
+     -
+     - 808,247 µm of wire
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -69,3 +69,26 @@ prints FLAT TIMING FAIL in func at SS (setup −604 ps on the W0 sample
 inputs, hold met) and at FF (setup −396 ps, hold −15 ps on the W0 sample
 outputs) and in shift at SS (hold −70.8 ps on the reset pins of
 g_slice[7]); its shift run at FF had not ended when the session closed.
+
+DRC check, run apart
+--------------------
+
+``signoff run signoff/cfr_top.toml --only drc -j 5`` on the GDS of top run
+11 (5098 s) is the first DRC figure of the top. The deck ran on 558 of the
+die's 2,790 windows, as the command draws them, and two rules fail:
+
+::
+
+   fail rule/M4.S.2: 100 of 'Min. horizontal spacing between M4 : 40nm' at (316.73, 575.72) ...
+   fail rule/M4.W.3: 4310 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (8.21, 379.44) ...
+   note: 190946 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The M4.W.3 markers are spread over the whole die, inside the slices'
+footprints as well as in the spine (x = 120 to 130, 190 to 210 and 310 to
+320 µm hold most of them). The M4.S.2 markers lie within 10 µm of the
+outer edges of the slice columns (x = 10 to 20 and 310 to 320 µm), near
+the die's north and south edges and at y = 200 to 250 µm. Their cause has
+not been found: the slice's own GDS passes the same deck (slice run 8).
+The shift-mode constraints of commit 8b22e1a take the reset ports out of
+hold and removal checks in shift, as inside the slice, and
+``make flat-timing`` in shift at SS on the same build then passes.
