@@ -38,6 +38,13 @@ set repair_keeps_buffers 1
 set signal_wire_layer M6
 set place_density_margin 0.6
 set timing_driven_placement 1
+# The second pass, with the stations' flops held in their windows, diverged (GPL-0324) in top
+# run 12, and in a trial of top run 14 right after it reweighted and re-buffered the nets at an
+# overflow of 0.19. It gets only the early reweight. It still diverges at that overflow and goes
+# back to its snapshot there, and top run 14 routed that placement with no overflow. Starting it
+# from the first pass's places, or without timing weights, made it diverge further (top run 14's
+# trials).
+set window_placement_args {-timing_driven -timing_driven_net_reweight_overflow {64}}
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
 set detail_max_displacement {150 150}
 

@@ -96,7 +96,12 @@ if {$windows ne "NULL"} {
     foreach window [$windows getValue] {
         lappend held {*}[hold_in_window {*}$window]
     }
-    global_placement {*}$placement_args
+    # The level can give this second pass flags of its own in place of the first pass's
+    set window_args $placement_args
+    if {[info exists window_placement_args]} {
+        set window_args [list -density $density -pad_left 1 -pad_right 1 {*}$window_placement_args]
+    }
+    global_placement {*}$window_args
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
