@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 # Setup is protected, so hold endpoints whose fix would cost setup stay in the report.
 # The sign-off's extraction read setup up to 0.1 ps worse than this one on the slice (slice run 7),
-# so setup is repaired to a margin of a few picoseconds.
+# and routing every net again from the guides moved the slice's setup from +3.0 ps to -2.8 ps
+# (slice run 9), so setup is repaired to a margin of 10 ps.
 set_route_layers
 # Load the routed database's guides into the global router first: an incremental session on a
 # detail-routed database starts with no routes, so the resizer's trees from them are empty, buffering
@@ -63,7 +64,7 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -verbose
 }
 # Where setup repair still stops, the routed database goes on unchanged, and the log says so.
-if {[catch {repair_setup 3.0} message]} {
+if {[catch {repair_setup 10.0} message]} {
     puts "ECO: setup repair stopped ($message), so the routed database goes on without the ECO"
     file copy -force $build_dir/7_route.odb $build_dir/7_eco.odb
     puts "Wrote $build_dir/7_eco.odb, a copy of $build_dir/7_route.odb"
