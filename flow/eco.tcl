@@ -60,8 +60,10 @@ if {[info exists cts_script]} {
         read_spef -corner $corner $spef
     }
 }
+# Slew is repaired to 10% under the limit, since routing every net again from the guides left 18
+# pins at FF up to 3% over it (slice run 9), where the repair had found one.
 if {[info exists eco_repair_design] && $eco_repair_design} {
-    repair_design -verbose
+    repair_design -verbose -slew_margin 10
 }
 # Where setup repair still stops, the routed database goes on unchanged, and the log says so.
 if {[catch {repair_setup 10.0} message]} {
