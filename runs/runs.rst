@@ -271,6 +271,24 @@ them exist.
      - 0 (after 50 extra iterations)
      -
      - 808,247 µm of wire
+   * - slice run 9
+     - slice
+     - GDS and views, twice (ECO 1 and ECO 2); sign-off of ECO 1 (failed: slack, electrical)
+     - −2.8 (ECO 1), −13.8 (ECO 2)
+     - −11.0 (ECO 1), −156.2 (ECO 2)
+     - 0 (SS and FF)
+     - 0
+     - 0
+     - 11,694 µm², 58%
+   * - top run 14
+     - top
+     - detailed route (see its record for the end)
+     - −46.4 (global route, after repair)
+     - −7,948
+     - −0.3 (FF, global route)
+     - 0 (no extra iteration)
+     -
+     - 173,280 µm², 64%
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

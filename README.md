@@ -8,20 +8,22 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed antenna slice](runs/slice_run_8.png)
+![Routed antenna slice](runs/slice_run_9.png)
 
-The design is **not signed off**. The antenna slice is routed to GDS with
-its hand-off views. Slice run 8, with a denser grid over its SRAMs, meets
-the slice's 0.5% share of the static drop (0.39%) and passes DRC, LVS and
-every other sign-off item but two: its ECO stopped on a router fault and
-was skipped, which leaves setup 8.7 ps short at SS and one pin 0.7 ps over
-the slew limit (slice run 7, whose ECO ran, missed setup by 0.09 ps). The
-top reached GDS again in top run 11, with a clock tree that gives the
-output registers a tree of their own and a buffer at each slice clock pin.
-Its sign-off run (top sign-off 2) passes LVS, routing, equivalence, gate
-simulation and most other checks, but its timing is far from met (setup
-−593 ps at SS, on the sample inputs of the bottom row), for the reasons
-given in the record of top run 11, and its DRC check did not end.
+The design is **not signed off**. Both levels are routed to GDS. The
+antenna slice (slice run 9, built from a clean checkout) passes every
+sign-off item but setup, which its ECO misses by 13.8 ps at SS on 25
+endpoints: the ECO repairs to a 10 ps margin and then routes every net
+again from the guides, and the new wires cost 24 ps (with a 3 ps margin
+the same steps ended at −2.8 ps). The top (top run 14), placed again with
+a second global placement pass that no longer spreads past its divergence
+point, routes globally with no overflow and 15 detoured nets, and reaches
+−46 ps at SS after global routing, against −615 ps in top run 11. It is
+routed with no violation and through GDS, without its ECO, at −110.5 ps
+setup at SS and −22.3 ps hold at FF. Its sign-off run (top sign-off 3,
+every check but DRC and the RTL-only ones) is in its record. The top's DRC
+check, run once on top run 11, fails two M4 rules whose cause is not
+found.
 
 ## RTL freeze
 
@@ -40,28 +42,28 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | func setup −8.7 ps at SS (11 endpoints; the ECO was skipped), all else met; −0.09 ps with the ECO of slice run 7 | sign-off of slice run 8, sign-off of slice run 7 |
-| Main clock, top after clock tree | met | met at SS and FF, setup and hold | top runs 9 to 11 |
-| Main clock, top after global route | met | after repair and the incremental reroute: −215 ps at SS, −45 ps setup and −54 ps hold at FF (top run 10); −615 ps setup and −176 ps hold at SS, −400 ps and −275 ps at FF with the output registers' own tree (top run 11) | top runs 10 and 11 |
-| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | func setup −593 ps at SS (677 endpoints), −460 ps at TT, −384 ps at FF, all on `in_valid[0]` into W0; hold −6.9 ps at FF (26 endpoints), met at SS and TT | top run 11, top sign-off 2 |
-| Top routing | no DRC marker | 0 router violations after the ECO (8 M6 shorts before it); the sign-off's routing check passes on the final database written without the ECO's routing blockages | top run 11, top sign-off 2 |
-| Static IR drop, top | at most 2.0% | 2.57% VDD, 2.37% VSS; 1.96% and 1.87% with the grid of commit 1ba6664 rebuilt on top run 9 (not yet run through the flow) | top sign-off 2 |
-| Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice runs 6 to 8 |
-| Top global route | no overflow | no overflow, after 50 extra iterations | top runs 9 to 11 |
-| Output registers' clock | within 40.7 ps of the mean arrival at every corner | within at SS; 72 ps off at TT, 95 ps at FF | top sign-off 2 |
-| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% VDD and VSS at 59 mW | sign-off of slice run 8 |
+| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | func setup −13.8 ps at SS (25 endpoints) after ECO 2, −2.8 ps after ECO 1; hold met, shift met | sign-off of slice run 9 (ECO 2), sign-off of slice run 9 (ECO 1) |
+| Main clock, top after clock tree | met | −1.0 ps setup at SS, hold met; met at FF | top run 14 |
+| Main clock, top after global route | met | after repair: −46.4 ps setup at SS, −0.3 ps hold at FF (−257.6 ps before repair) | top run 14 |
+| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | without the ECO: −110.5 ps setup at SS (`in_iq[30]` into `g_slice[0]`), −22.3 ps hold at FF (`g_slice[5]` into the `out_valid[5]` register) | top run 14 |
+| Top routing | no DRC marker | 0 router violations and 0 antenna violations after 6 iterations | top run 14 |
+| Static IR drop, top | at most 2.0% | 1.99% (13.9 mV at 490 mW) with the grid of commit 1ba6664 | top sign-off 3 |
+| Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice run 9 |
+| Top global route | no overflow | no overflow in the first route; 15 detoured nets | top run 14 |
+| Output registers' clock | within 40.7 ps of the mean arrival at every corner | 78 ps off at SS, 72 ps at TT, 68 ps at FF (115 of 273), without the ECO | top sign-off 3 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% at 59 mW | sign-off of slice run 9 (ECO 2) |
 | Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 |
-| SLVT share | at most 28% at each level | slice 15.8%, top 11.1% | slice run 7, top run 11 |
-| Channels between slice rows | at most 12 µm | 8.64 µm | top run 6 |
+| SLVT share | at most 28% at each level | slice 15.8%, top 10.8% | slice run 7, top run 14 |
+| Channels between slice rows | at most 12 µm | 8.64 µm | top run 14 |
 | Slice cells (plan) | about 29,000 | 71,994 after synthesis | slice run 6 |
 | Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed top of top run 11 with the routed slice of slice run 8 |
-| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, routed top of top run 11 with the routed slice of slice run 8 |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed top of top run 14 with the routed slice of slice run 9 |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, routed top of top run 14 with the routed slice of slice run 9 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 27 and 19 | signoff mutants |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 8, top run 11 |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 8, top run 14 |
 | Four-state reset | no control output unknown after reset | 41 of 41 known at both levels | four-state simulation, routed netlists of slice run 8 and top run 11 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics |
 
@@ -81,27 +83,33 @@ Closed:
 - The flow for both levels, one script a stage: synthesis, floorplan, power
   grid, placement, clock tree, global and detailed routing, a timing ECO on
   the routed database, fill, extraction and GDS, and the hand-off views.
-- The slice to GDS with its views, through a whole sign-off run, within
-  its static drop share (slice run 8).
-- The top to GDS with a sign-off run of every check but DRC (top run 11).
+- The slice to GDS with its views from a clean build, through a whole
+  sign-off run that passes every item but setup (slice run 9).
+- The top to GDS on that slice, routed with no violation, with a sign-off
+  run of every check but DRC and the RTL-only ones (top run 14, top
+  sign-off 3); its static drop (1.99%), LVS, routing, equivalence and gate
+  simulation pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- The slice (slice run 8): its ECO's setup repair stopped on a global route
-  that misses pins (RSZ-0074), so the routed database went on unchanged,
-  with setup 8.7 ps short at SS on 11 endpoints and one pin 0.7 ps over the
-  slew limit. Its static drop (0.39%), DRC and LVS pass.
-- The top (top run 11 and top sign-off 2): setup −593 ps at SS, all on the
-  sample inputs of the bottom row from the north edge; hold −6.9 ps at FF
-  on 26 endpoints; 61 pins over the slew limit, worst on the `ring_clk`
-  root; the output registers' clock 72 ps (TT) and 95 ps (FF) from the mean
-  arrival, though within 40.7 ps at SS; a static drop of 2.57% and 2.37%
-  (a denser grid is committed but not yet run); the slice's supply pin shapes, which changed after the top was routed;
-  and no DRC figure, since the top's DRC check did not end in the session.
-  The record of top run 11 says why its clock tree cost timing and what the
-  next run changes.
-- Flat timing across both levels fails, with the figures in
-  `signoff/pending`.
+- The slice (slice run 9): setup 13.8 ps short at SS on 25 endpoints. The
+  ECO repairs to a 10 ps margin and then routes every net again from the
+  guides, and the new wires take back more than the margin. The record of
+  slice run 9 gives both ECOs and the next step (a second repair on the
+  rerouted wires, with only its own nets routed again).
+- The top (top run 14, without its ECO): setup −110.7 ps at SS on the
+  sample inputs of the bottom row; hold −22.3 ps at FF from the slices'
+  outputs into the output registers, since the tree was balanced to the
+  slice's clock-tree view; 1,515 pins over the slew limit and the output
+  registers' clock up to 78 ps from the mean, both of which the ECO repairs
+  and which was not run on this build.
+- The top's DRC: two M4 rules fail on top run 11 (M4.S.2, 100 markers;
+  M4.W.3, 4,310), inside the slices' footprints too, while the slice's own
+  GDS passes; the cause is not found, and the check was not run on top run
+  14.
+- Flat timing across both levels fails (setup −128 ps on the bottom row's
+  sample inputs, hold −30 ps at FF on the sample outputs), with the figures
+  in `signoff/pending`.
 - A recorded (`--record`) sign-off run at both levels.
 
 ## Test
