@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # Setup is protected, so hold endpoints whose fix would cost setup stay in the report.
 # The sign-off's extraction read setup up to 0.1 ps worse than this one on the slice (slice run 7),
 # and routing every net again from the guides moved the slice's setup from +3.0 ps to -2.8 ps
-# (slice run 9), so setup is repaired to a margin of 10 ps.
+# (slice run 9), so setup is repaired to a margin of 10 ps. With it, the same slice still ended at
+# -13.8 ps (slice run 9, ECO 2): the margin does not carry through the reroute, and a second repair
+# on the rerouted wires is still to be written.
 set_route_layers
 # Load the routed database's guides into the global router first: an incremental session on a
 # detail-routed database starts with no routes, so the resizer's trees from them are empty, buffering
