@@ -64,7 +64,9 @@ Levels, and the project's scripts on the same build
   the sample inputs of ``g_slice[0]``, −70.8 ps of ``g_slice[1]``; hold
   −10.0 ps on ``g_slice[4]``'s candidate ports) and in func at FF (hold
   −30.2 ps on ``g_slice[5]``'s sample outputs, and up to −18.9 ps on the
-  sample outputs and candidate ports of ``g_slice[2]`` to ``g_slice[5]``).
+  sample outputs and candidate ports of ``g_slice[2]`` to ``g_slice[5]``),
+  and in shift at SS (hold −10.0 ps on ``g_slice[4]``'s candidate ports);
+  its shift run at FF had not ended when the session closed.
 - ``signoff run signoff/cfr_top.toml --only levels``: OPEN, since the
   slice's sign-off (slice run 9, ECO 2, run with its pending rows taken
   out) ends FAIL on setup.
