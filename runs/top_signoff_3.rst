@@ -66,7 +66,7 @@ Levels, and the project's scripts on the same build
   −30.2 ps on ``g_slice[5]``'s sample outputs, and up to −18.9 ps on the
   sample outputs and candidate ports of ``g_slice[2]`` to ``g_slice[5]``),
   and in shift at SS (hold −10.0 ps on ``g_slice[4]``'s candidate ports);
-  its shift run at FF had not ended when the session closed.
+  and in shift at FF (the same seven hold misses as in func at FF).
 - ``signoff run signoff/cfr_top.toml --only levels``: OPEN, since the
   slice's sign-off (slice run 9, ECO 2, run with its pending rows taken
   out) ends FAIL on setup.
