@@ -1,5 +1,5 @@
 # Antenna slice: the hardened partition, placed eight times in cfr_top.
-# Port budgets, crossings and the outline belong to the slice's own configuration.
+# Port budgets and crossings belong to the slice's own configuration.
 kind = "block"
 kit = "asap7"
 
@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 800
+
+# Outline fixed at RTL freeze: 145.152 x 144.720 um, the rectangle that gives 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 21006.5
