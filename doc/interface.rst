@@ -256,9 +256,11 @@ Register ring
 
 The ring carries packets of four 16-bit words on ``ring_clk``, sent in four
 consecutive cycles with the valid bit high. Packets may follow each other
-with no gap. The nodes stand in the order spine (node 8), slice 0 to slice 7,
-and each adds one ring cycle, so a packet leaves ``ring_out_data`` 9 ring
-cycles after it entered.
+with no gap. A node finds the first word of a packet from a cycle with
+``ring_in_valid`` low, so after ``ring_rst_n`` it takes packets only from the
+first valid word that follows such a cycle. The nodes stand in the order
+spine (node 8), slice 0 to slice 7, and each adds one ring cycle, so a packet
+leaves ``ring_out_data`` 9 ring cycles after it entered.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -440,8 +442,9 @@ Colliding requests
    * - Two writes to one address
      - Executed in ring order.
    * - Kernel write and lane read
-     - The lanes read the other bank, and the write waits for a free cycle of
-       the macro, at most ten cycles.
+     - The lanes read the other bank. Every kernel write waits for cycle 9 of
+       the sample period, in which no lane reads the macro, so it executes up
+       to ten cycles after it reaches the ``clk`` side.
    * - Two pulses on one sample
      - Both taps are subtracted, the sum is exact and the result is clipped
        once.

@@ -37,6 +37,12 @@ only in cycle 0 of a period, and consecutive assertions must be a multiple of
 eight periods apart. Until the first ``in_slot`` after reset there are no
 windows, nothing is cut and the samples pass unchanged.
 
+The first ``in_first`` after ``rst_n`` sets the 10-cycle grid of the stream.
+Every later ``in_first`` and every ``in_slot`` must lie on that grid, also
+when the stream resumes after a pause. The slice's phase counters run on
+through a pause, and the windows and the slot strobe are counted on the
+grid, so the outcome of an ``in_first`` off the grid is not specified.
+
 Each sample passes three points in its slice.
 
 .. list-table::
@@ -197,11 +203,13 @@ at offset o covers periods 8w + o − 12 to 8w + o + 11 of that slot, and is
 refused unless all of them lie inside the slot (the slot has ``slot_windows``
 windows, a spine register). Lane L is free for that pulse if the pulse's first
 tap period comes after the last tap period of the lane's previous pulse, with
-periods counted without a break across slot boundaries. In window numbers that
-is 8(w − w\ :sub:`L`) + o − o\ :sub:`L` ≥ 24 for a previous pulse from window
-w\ :sub:`L` at offset o\ :sub:`L`, and a lane with no pulse in the last
-three windows is always free. The centre takes the lowest free lane. A refused
-winner gives no pulse in that window.
+periods counted without a break across slot boundaries. With windows counted
+the same way, that is 8(w − w\ :sub:`L`) + o − o\ :sub:`L` ≥ 24 for a previous
+pulse from window w\ :sub:`L` at offset o\ :sub:`L`, and a lane with no pulse
+in the last three windows is always free. The centre keeps each lane's age in
+windows and the offset of its last pulse for this rule, and a slot boundary
+does not reset them. The centre takes the lowest free lane. A refused winner
+gives no pulse in that window.
 
 ``slot_windows`` must equal the spacing of ``in_slot`` in windows. It returns to
 7,680 after ``rst_n``, and a write takes effect at once, also for the slot that
@@ -227,8 +235,10 @@ P1 and at P2, and the older one only at P2, for the taps that it still owes.
 Because the spine gives a lane a pulse only when the new pulse's first tap
 follows the previous pulse's last tap, at most one entry of a lane applies to
 any sample at P1 and at P2, and the older entry has finished at P2 before a
-third pulse overwrites it. An entry retires once its last tap has passed P2,
-so that a period count that wraps after 256 periods never meets it again.
+third pulse overwrites it. An entry retires at P1 once its last P1 tap has
+passed and at P2 once its last owed tap has passed. The 8-bit period count
+wraps every 256 periods, and a retired entry is never applied again, so a
+lane that keeps its last pulse for longer does not subtract it a second time.
 
 Slots and banks
 ---------------
@@ -615,10 +625,10 @@ their contents. The ring goes on passing packets. A write that arrives at a
 node while its ``clk`` side is in reset is dropped and counted, and a
 transfer that was in flight is abandoned on both sides.
 
-A reset of the ring domain alone clears the ring nodes' registers, write
-queues and dropped counts. Packets inside a node in reset are lost and
-``ring_out_valid`` is low. The ``clk`` side abandons a transfer in flight and
-keeps running.
+A reset of the ring domain alone clears the ring side of every node: its
+packet framing, write queue, request toggle and dropped count. Packets inside
+a node in reset are lost and ``ring_out_valid`` is low. The ``clk`` side
+abandons a transfer in flight and keeps running.
 
 No port accepts a transfer while the logic behind it is in reset: samples on
 ``in_iq`` are ignored and ``out_valid`` is low while ``rst_n`` is asserted,
@@ -629,12 +639,25 @@ after the pin rises, so a sample on ``in_iq`` in the first two cycles after
 must begin at least three ring cycles after the release, with
 ``ring_in_valid`` low in the cycle before it, because a node finds the start
 of a packet from an idle cycle. A packet that begins earlier is lost whole or
-passes whole, never in part, and so is a packet that follows it with no gap. A node's ring side sees the release of its
-``clk`` side within three ring cycles, and a write that arrives in that time
-may still be dropped and counted.
+passes whole, never in part, and so is a packet that follows it with no gap.
+A node's ring side sees the release of its ``clk`` side within three ring
+cycles, and a write that arrives in that time may still be dropped and
+counted.
 
-The refused count is kept on the ``clk`` side and cleared by ``rst_n``. The
-dropped count is kept on the ring side and cleared by ``ring_rst_n``.
+A slice takes a period only from its ``in_first``. It registers ``in_first``
+without reset, so a period whose ``in_first`` comes in the cycle in which
+``rst_n`` rises or later keeps its phase, and only its samples in the first
+two cycles after the release may be ignored. A period whose ``in_first``
+comes in one of the last five cycles before ``rst_n`` rises is not taken,
+and its samples after the release are ignored. The slice then also ignores
+the first sample (antenna 0) of the next period, so ``out_valid`` and
+``out_first`` stay low in that sample's output cycle while antennas 1 to 7
+pass. To avoid that loss, give no ``in_first`` in the last five cycles
+before ``rst_n`` rises.
+
+The refused count and the spine's pulse count are kept on the ``clk`` side
+and cleared by ``rst_n`` alone. The dropped count is kept on the ring side
+and cleared by ``ring_rst_n`` alone.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -667,10 +690,12 @@ sees the reset before the toggle falls. An asynchronous reset that reaches the
 two flip-flops on different edges therefore never looks like a new write. A
 queued write that the ring side issues on the edge at which its reset takes
 effect is a real write, and the ``clk`` side either executes it whole or
-abandons it. One transfer takes at most 3 ring cycles and 4
-``clk`` cycles, so the queue absorbs back-to-back packets to one node (one
-write every 4 ring cycles) indefinitely. A write that finds the queue full is
-dropped and counted.
+abandons it. A transfer takes at most 4 ``clk`` cycles and 3 ring cycles.
+A kernel write waits on the ``clk`` side for cycle 9 of the sample period,
+which no lane uses for a read, so its transfer takes up to 14 ``clk`` cycles
+and 4 ring cycles. Back-to-back packets to one node bring one write every 4
+ring cycles, so the queue keeps pace with them indefinitely, with no margin
+for kernel writes. A write that finds the queue full is dropped and counted.
 
 Modes
 -----
