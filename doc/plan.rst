@@ -341,19 +341,58 @@ stand in four rows of mirrored pairs, the west one placed as drawn (R0) and
 the east one mirrored about the vertical axis (MY), so that every slice has
 its loop pins on the spine side. Rows are numbered 0 (south) to 3 (north),
 and slice s stands in row s >> 1, on the west for even s. The channels between
-rows are at most 12 µm wide (8 µm planned) and hold only top-level routing,
-repeaters and clock buffers. A strip of 6 µm along the north, south and west
-die edges holds the port buffers, because every top port needs one and no top
-cell can sit over a slice. A strip of the same width lies between the outer
-edges of E0 and E1 and the notch, for the tie cells and wires of their unused
-feedthrough inputs. The registers of the sample outputs stand near their
-ports, in the south strip and in the bay.
+rows are at most 12 µm wide (8.64 µm as built) and hold only top-level
+routing, repeaters and clock buffers. A strip of 6 µm along the north, south
+and west die edges holds the port buffers, because every top port needs one
+and no top cell can sit over a slice. The registers of the west and the E0
+and E1 sample outputs stand beside their ports in the south strip.
 
 The outline is an L. The DPD block's coefficient memory holds the south-east
-corner, a quarter of the width by a third of the height. The east column ends
-where the notch begins, so a bay east of rows 2 and 3 above the notch holds
-decap and the repeaters of the east outputs that leave on the notch's north
-edge.
+corner, a quarter of the width by a third of the height, east of the slice
+array, so the east column runs the full height. Above the notch, east of the
+column, lies a bay. The floorplan cuts its rows, so it holds no cells, only
+the power grid and the wires of the E2 and E3 outputs, which leave on the
+notch's north edge. A strip as wide as the edge strips runs along the outer
+edge of the east column. It holds the tie cells of the east slices' unused
+feedthrough inputs and the registers and repeaters of the E2 and E3 outputs,
+whose registers stand level with the channel between rows 1 and 2, where the
+clock and scan enable reach them without crossing a slice. A strip along the
+notch's north edge holds the port buffers of those outputs.
+
+.. list-table:: Floorplan as built (top run 17), µm from the south-west corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x
+     - y
+   * - Die (bounding box of the L)
+     - 0 to 443.232
+     - 0 to 617.760
+   * - Notch (no top cells or wires)
+     - 332.424 to 443.232
+     - 0 to 205.200
+   * - Bay (no rows)
+     - 332.424 to 443.232
+     - 211.680 to 617.760
+   * - West column, W0 to W3 (R0)
+     - 6.048 to 151.200
+     - rows below
+   * - Spine
+     - 151.200 to 181.224
+     - 6.480 to 611.280
+   * - East column, E0 to E3 (MY)
+     - 181.224 to 326.376
+     - rows below
+   * - Strip east of the column
+     - 326.376 to 332.424
+     - 0 to 617.760
+   * - Rows 0, 1, 2, 3
+     -
+     - from 6.480, 159.840, 313.200 and 466.560, each 144.720 high
+   * - Channels
+     -
+     - 8.640 wide, above rows 0, 1 and 2
 
 Inside the slice, samples enter on the north edge and leave on the south
 edge. The delay-line macros stand on the outer (west) edge with their pins
@@ -386,12 +425,11 @@ SRAMs are clocked with their registers and not from a separate macro tree
 ahead of them. ``ring_clk`` has a tree of its own for the 275 registers of
 the ring node. The tree is modelled on M5 wires.
 
-The slice's insertion delay from its ``clk`` pin is 221 to 295 ps at SS and
-144 to 211 ps at FF (slice views written from the clock-tree database of
-slice run 5). Its Liberty view carries these as the clock pin's
-``min_clock_tree_path`` and ``max_clock_tree_path``, and the top's tree
-builder uses them to balance each slice's ``clk`` pin against the spine's
-registers.
+The slice's insertion delay from its ``clk`` pin is 171 to 242 ps at SS and
+113 to 151 ps at FF in the views of the routed slice (slice run 10). Its
+Liberty view carries these as the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path``, and the top's clock-tree stage uses them to balance
+the slices' ``clk`` pins against the spine's registers.
 
 The top's ``clk`` tree is one register tree for the spine's registers and
 the 272 output registers, and a macro tree to the slices' ``clk`` pins, built
@@ -399,35 +437,37 @@ in one run of the tree builder (flow/cfr_top_cts.tcl). After the tree is
 built, each slice ``clk`` and ``ring_clk`` pin gets a BUFx12f of its own 2 µm
 outside the slice's edge (in top run 9 one buffer drove four slice pins, with
 up to 722 ps of slew at the pin on the routed wires). The slice pins of each
-clock are then balanced by BUFx4 delay cells, ahead of the lowest pin that
-they share, to the mean arrival of the top's registers less the slice's
-insertion delay, the middle of the two clock-tree path values in its timing
-view. The sign-off holds every register on a port path within 40.7 ps (5% of
-the period) of that mean. On the routed database the ECO moves each clock
-leaf buffer whose output registers come more than 55, then 45, then 40 ps
-after the mean one level up the tree.
+clock are then balanced as one group by BUFx4 delay cells, ahead of the
+lowest pin that they share, until their mean arrival is within 12 ps of the
+mean arrival of the top's registers less the slice's insertion delay, the
+middle of the two clock-tree path values in its timing view. The pins of one
+clock are not balanced against each other. The sign-off holds every register
+on a port path within 40.7 ps (5% of the period) of the registers' mean. On
+the routed database the ECO moves each clock leaf buffer whose output
+registers come more than 55, then 45, then 40 ps after the mean one level up
+the tree.
 
-Top run 11 gave the output registers a tree of their own, from a buffer beside
-the ``clk`` port. That tree reached them 443 ps after the other registers, and
-the tree builder's latency balancing delayed the whole clock to match it:
-every register's arrival rose by about 320 ps, and the delay cells that
-balanced the tree at SS left the output registers 72 ps and 95 ps off at TT
-and FF. Top run 12 returned to one register tree. In its clock-tree stage the
-registers' mean arrival is 553 ps at SS, the slice ``clk`` pins are 6 ps from
-their target, and the output registers are -7 to +64 ps from the mean, the
-latest at the south-west corner of the south edge.
+The output registers stay on the register tree. On a tree of their own, from
+a buffer beside the ``clk`` port (top run 11), they were reached 443 ps after
+the other registers, and the tree builder's latency balancing delayed the
+whole clock to match. The arrivals measured on the routed top are given in
+*Integration notes*, *Clocks*.
 
 Sizes and area
 --------------
 
 The plan sized the slice from about 3,500 scan flip-flops at 0.36 µm², the
 other cells at 0.09 µm² and 1,090 µm² of macros, at 53% utilization with 20%
-margin, which gave about 95 x 95 µm. The syntheses of the current RTL
-replaced these figures as follows (records in the runs folder).
+margin, which gave about 95 x 95 µm. The syntheses of the frozen RTL replaced
+these figures. The routed counts below were read from the final databases of
+slice run 10 and top run 17 with OpenROAD's database reader, counting every
+instance that is neither a fill cell, a tap cell nor a macro or slice.
+Slice run 10 carries on the synthesis of slice run 9, and top run 17 the
+synthesis and clock tree of top run 14.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 16 24 20
 
    * - Figure
      - Plan
@@ -436,39 +476,57 @@ replaced these figures as follows (records in the runs folder).
    * - Slice cells after synthesis
      - 29,000
      - 71,994
-     - slice run 6
+     - slice run 9
+   * - Slice cells routed
+     -
+     - 77,240 (and 2,726 tap cells)
+     - slice run 10
    * - Slice flip-flops
      - 3,500
-     - 6,901
-     - slice run 6
-   * - Slice cell area with macros
-     - 
-     - 10,728 µm²
-     - slice run 5
+     - 6,901, all but the 4 of the reset synchronizers on scan chains
+     - slice run 10
+   * - Slice cell area, standard cells and macros
+     -
+     - 10,525.6 and 1,088.5 µm²
+     - slice run 10
    * - Slice outline at 53%
      - 95 x 95 µm
-     - 145.152 x 144.720 µm
-     - slice run 6
-   * - Spine cells (the top's own logic)
+     - 145.152 x 144.720 µm, 57.5% used after routing
+     - slice run 10
+   * - Spine cells (the top's own logic) after synthesis
      - 14,000
      - 23,913
-     - top run 6
+     - top run 14
+   * - The top's own cells routed
+     -
+     - 31,960 (and 15,073 tap cells), 4,788 of them flip-flops
+     - top run 17
+   * - Whole design after synthesis
+     - 246,000
+     - 599,865 (8 x 71,994 + 23,913)
+     - slice run 9, top run 14
+   * - Whole design routed
+     -
+     - 649,880 (8 x 77,240 + 31,960), with 64 SRAMs
+     - slice run 10, top run 17
    * - Top outline (bounding box of the L)
      - 301 x 416 µm
      - 443.232 x 617.760 µm
-     - top run 6
+     - top run 17
    * - Notch in the south-east corner
      - 75 x 139 µm
      - 110.808 x 205.200 µm
-     - top run 6
+     - top run 17
 
 The slice is about 2.5 times its planned count. Its multipliers dominate:
 each kernel lane's P2 product, the shared P1 product, the detector's
 correction product and squarers, the projection's two carry-save arrays and
-the beam multiply's two complex multiply-accumulates. Nothing was padded or
-cut, and LANES = 2 is kept for the pulse rate (see *Lanes*). The top's
-outline follows the slice, so the channels, the spine and the edge strips
-keep their planned widths (8.6, 30.0 and 6 µm).
+the beam multiply's two complex multiply-accumulates. Placement, the clock
+tree and timing repair add about 7% in buffers. Nothing was padded or cut,
+and LANES = 2 is kept for the pulse rate (see *Lanes*). The top's outline
+follows the slice, so the channels, the spine and the edge strips keep their
+planned widths, rounded up to the placement grid (8.64, 30.0 and 6.0 to
+6.5 µm).
 
 Port budgets
 ------------
@@ -481,9 +539,14 @@ counted from the mean clock arrival at the slice's registers. Each clk budget se
 30 ps for the offset between the mean arrival inside a slice and at the spine, which is what
 sign-off accepts for registers on port paths in ASAP7.
 
-The figures below use the planned floorplan: slices of 95 x 95 µm with rows at y = 6, 109,
-212 and 315 µm, channels of 8 µm, a spine of 30 µm, edge strips of 6 µm and a bay 75 µm wide
-above the notch at y = 139 µm.
+The wire estimates below were made on the planned floorplan (slices of 95 x 95 µm with rows
+at y = 6, 109, 212 and 315 µm, channels of 8 µm, a spine of 30 µm, edge strips of 6 µm and a
+bay 75 µm wide above the notch at y = 139 µm), and they set the first budgets. The floorplan
+as built (*Floorplan*) has slices of 145.152 x 144.720 µm with rows at y = 6.5, 159.8, 313.2
+and 466.6 µm. That lengthened every sample run and led to the one rebudget of the sample
+ports described below the budget table. The loop, ring and scan budgets kept their first
+values, and flat timing on top run 17 with slice run 10 checks every budget in all eight
+contexts.
 
 .. list-table:: Top-level wire of each interface, slowest context
    :header-rows: 1
@@ -773,8 +836,21 @@ of the peak-to-average ratio.
 Lanes
 ~~~~~
 
-LANES was chosen at the first synthesis. The model gives 35.3 pulses per 1,000
-sample periods with one lane, 69.4 with two and 100.6 with three on the
-workload above. One lane would bring the slice nearest the planned 29,000
-cells but misses the specification's minimum of 41 pulses per 1,000 periods,
-so LANES = 2.
+LANES sets the pulse rate that the design can reach. The centre gives a lane
+a new pulse only when the pulse's first tap follows the last tap of the
+lane's previous pulse (*Spine*), because a lane holds two entries and still
+owes the older pulse's taps at P2. One lane therefore takes at most one pulse
+per 24 sample periods, 41.7 per 1,000, and only when the peaks fall exactly on
+that spacing. A winner that finds no free lane is not held over, and its
+window gives no pulse.
+
+The specification's minimum of 41 pulses per 1,000 sample periods is that
+single-lane ceiling. Peaks fall at any offset in their windows, so one lane
+mostly waits longer than 24 periods between pulses and stays under the
+minimum. On the workload above the model gives 35.3 pulses per 1,000
+periods with one lane, 69.4 with two and 100.6 with three, and the top
+bench's workload run measures 60.6 with two. LANES = 2 is therefore the
+smallest count that meets the minimum. A third lane would add a kernel
+macro, 854 registers and a P2 multiplier to every slice for a rate that
+nothing asks for. One lane would have brought the slice nearest the planned
+29,000 cells, and it was rejected on the pulse rate alone.
