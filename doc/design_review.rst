@@ -115,8 +115,8 @@ or the first full pass (the routed database with extracted parasitics).
      - A pulse comes back after 256 periods
      - Periods are compared modulo 256. A lane that takes one pulse and no other keeps its entry, and 256 periods after the peak the tap index is 0 to 23 again, so the pulse is subtracted a second time on all 64 antennas. A model that follows the same rule agrees.
      - Serious
-     - An entry retires once its last owed tap has passed P2, and period differences are signed and below 128 (*Pulse subtraction*, *Kernel lanes*).
-     - Slice ``+test=tag_wrap`` with at least 260 periods of stream after the last pulse of a lane.
+     - An entry retires at P1 and at P2 once its last tap there has passed, so the 8-bit period count, which wraps every 256 periods, never meets a finished pulse (*Kernel lanes*, *Pulse subtraction*).
+     - Slice and top ``+test=reset_ring`` and top ``+test=ring_banks``, in which a lane keeps its last pulse through more than 1,000 periods of stream (1,180, 1,188 and 1,588) and the output equals the model's.
      - trial netlist
    * - 14
      - The output budget leaves no room for the clock tree
@@ -143,8 +143,8 @@ or the first full pass (the routed database with extracted parasitics).
      - A period cut by the end of ``rst_n``
      - ``rst_n`` rises before edge r and a period starts at r + 1. A slice whose synchronizer releases at r + 2 misses ``in_first``, and with its counters cleared it cannot tell which antenna the samples of cycles r + 3 to r + 8 belong to, yet the text requires them to be taken.
      - Minor
-     - A slice takes a period only if it saw its ``in_first``. The rest of a period that began in reset is ignored and gives no output (*Clocks and resets*).
-     - Slice ``+test=reset_clk`` with the testbench's own period starting in each of the cycles r to r + 3.
+     - A slice takes a period only from its ``in_first``, which it registers without reset, so a period that begins as ``rst_n`` rises or later keeps its phase. A period that begins in the last five cycles of the reset is ignored, and with it antenna 0 of the next period (*Clocks and resets*).
+     - No bench run. The benches restart the stream in the first cycle after the release (reset sweep) or 16 cycles later (``+test=reset_clk``). A simulation of the slice RTL outside the benches, with the stream running through the release at each of the ten grid offsets, shows the stated outcome.
      - trial netlist
    * - 18
      - Back-to-back packets across the end of ``ring_rst_n``
@@ -164,15 +164,15 @@ or the first full pass (the routed database with extracted parasitics).
      - A kernel write takes longer than the stated transfer
      - A kernel write that meets a lane read waits up to ten cycles for the macro, so the transfer takes up to 14 ``clk`` cycles and 4 ring cycles, not 4 and 3. Back-to-back packets to one node come every 4 ring cycles, so the queue keeps pace with no margin.
      - Minor
-     - The transfer time is stated as 14 ``clk`` cycles and 4 ring cycles for a kernel write (*Ring to clk crossing*).
-     - Top ``+test=backtoback`` with kernel writes to node 15 while both lanes run.
+     - Every kernel write waits for cycle 9 of the sample period, and its transfer is stated as up to 14 ``clk`` cycles and 4 ring cycles (*Ring to clk crossing*, interface *Colliding requests*).
+     - Top ``+test=backtoback`` and the other top runs, which send the kernel patterns back to back to node 15, with the ring output and counts equal to the model's.
      - trial netlist
    * - 21
      - The sample grid is not fixed across a pause
      - ``in_first`` is low in every period without samples. A stream that restarts with ``in_first`` three cycles off the old grid while ``in_slot`` stays on it leaves open whether windows and antennas follow ``in_first`` or ``in_slot``.
      - Minor
-     - The 10-cycle grid is set by the first ``in_first`` or ``in_slot`` after ``rst_n``, and every later ``in_first`` and ``in_slot`` lies on it (*Sample stream*).
-     - Slice ``+test=workload``, whose stream pauses while a bank is configured, with a testbench assertion that every ``in_first`` and ``in_slot`` lies on the grid.
+     - The first ``in_first`` after ``rst_n`` sets the 10-cycle grid, and every later ``in_first`` and ``in_slot`` must lie on it, also after a pause. The outcome of an ``in_first`` off the grid is not specified (*Sample stream*).
+     - Slice and top ``+test=ring_banks`` and ``+test=limits``, whose streams pause while a bank is configured and resume on the same grid. The model builds every vector on one grid, so no bench drives an ``in_first`` off it.
      - trial netlist
    * - 22
      - Two rules for the counts under ``ring_rst_n``
@@ -210,16 +210,31 @@ or the first full pass (the routed database with extracted parasitics).
      - Slice and top ``+test=reset_ring`` with 12 more ring resets spread over the ``clk`` phase after odd numbers of writes, and in ``scripts/probe_checks.sh`` an assertion that the toggle never falls with the status, with the synchronized status held one or two ``clk`` cycles late. Seen to fail on the earlier ring node (a stale transfer finished at 3 of 12 resets).
      - trial netlist
 
-Of rows 13 to 22, row 16 is already in the specification. Until the named
-sections carry the others, the Fix column is the rule that you follow in the
-testbench and the RTL. Row 14 needs no change in the design, and the first
-full pass confirms it with the built clock tree.
+Rows 13 to 22 were checked against the RTL, the flow and the runs, and the
+specification now carries every fix as built. Rows 15, 16, 18, 19 and 22 were
+in it already, and the wording of rows 18, 19 and 22 was sharpened. Row 13's
+fix is the retirement of lane entries, not the signed period differences first
+proposed. Rows 17, 20 and 21 were added. Row 14 needs no change in the design.
+With the output registers of row 25, the sample outputs of top run 17 meet the
+370 ps output delay at SS by 39.2 ps at the worst port (top sign-off 5).
+
+Row 17 is still not settled in full. As built, a period that begins in the
+last five cycles of ``rst_n`` costs antenna 0 of the next period as well, so
+that period leaves without ``out_first``. The specification states this as
+the outcome and tells you how to avoid it, but no bench run drives a stream
+through the release, so the outcome rests on one simulation outside the
+benches. The tests of rows 13 and 21 cover their fixes only as a side effect
+of runs written for other rows, and no run was seen to fail on a lane that
+never retires or on a stream off its grid.
 
 Other cases worked through the specification hold. The loop takes 8 cycles
-from the candidate register to the beam register in every slice. The earliest
-tap that a pulse owes reaches P2 five periods after the pulse is armed. The
-two entries of a lane never apply to one sample, and the older one is done at
-P2 before a third pulse arrives. The candidate and broadcast layouts add up
-to 215 and 200 bits. The 502 pins of the slice's spine-facing edge fit on its
-95 µm, and the minimum reset lengths cover the synchronizers and the
-handshake.
+from the candidate register to the beam register in every slice, as the
+netlist simulation of top run 17 with slice run 10 measures. The earliest tap
+that a pulse owes reaches P2 five periods after the pulse is armed. The two
+entries of a lane never apply to one sample, and the older one is done at P2
+before a third pulse arrives. The candidate and broadcast layouts add up to
+215 and 200 bits. The 502 pins of the slice's spine-facing edge fit on its
+144.72 µm (slice run 10: from 11.7 to 140.2 µm, at least four M4 tracks
+apart), and the slices' rows stack with their channels to the top's height of
+617.76 µm in a die of 443.232 x 617.760 µm (top run 17). The minimum reset
+lengths cover the synchronizers and the handshake.
