@@ -625,7 +625,7 @@ contexts.
    * - ``through_east_in`` to ``through_east_out``
      - input 5.5 ns, output 1.5 ns
      - the top's 5 ns ring input budget and 0.5 ns to the slice; 1.5 ns to the spine's node
-     - 2.975 ns for 95 um of buffered feedthrough (about 0.1 ns)
+     - 2.975 ns for 145 um of buffered feedthrough (about 0.15 ns at SS in slice run 10)
    * - ``through_west_in`` to ``through_west_out``
      - input 4.0 ns, output 5.5 ns
      - the last node's output as above; 0.5 ns to the port and the top's 5 ns
