@@ -35,8 +35,8 @@ or wire of the top. The bay above it, east of the east column (110.808 x
 rows, so it holds no cells. It carries the power grid and, in top run 17, the
 wires of 62 nets of the E2 and E3 outputs, which run from their registers in
 the strip east of the column to their port buffers along the notch's north
-edge. Do not route through the bay or the block's other areas, because the
-top's grid and wires occupy M1 to M9 there.
+edge. Keep your own cells and wires out of the bay, as out of the rest of
+the outline.
 
 Every top port has a buffer or register beside it. Positions are in µm from
 the south-west corner of the bounding box, and slice s serves antennas 8s to
