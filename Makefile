@@ -63,7 +63,7 @@ SWAP_RESULT := $(if $(filter 2,$(ECO_ROUNDS_$(LEVEL))),7_vt_swap_2,7_vt_swap)
 ROUTE_MARKERS := $(if $(filter 2,$(ECO_ROUNDS_$(LEVEL))),7_eco_2_drc.rpt,7_eco_drc.rpt)
 FINAL_SOURCE := 7_route_fix
 
-.PHONY: synth floorplan pdn global-place place cts global-route route eco final gds views abstract ci-place check clean FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route eco final gds abstract ci-place check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -194,17 +194,7 @@ $(BUILD)/$(LEVEL).lef: $(ABSTRACT_INPUTS) $(call hashed,flow/abstract.tcl)
 $(BUILD)/$(LEVEL)_%.lib: $(ABSTRACT_INPUTS) $(call hashed,flow/abstract.tcl $(SDC_DEPENDS))
 	$(call run_stage,ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=$* $(OPENROAD) flow/abstract.tcl,abstract_$*)
 
-# Hand-off views of the routed block
-HANDOFF := $(BUILD)/handoff
-views: $(BUILD)/8_final.gds $(FINAL_VIEWS)
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) ABSTRACT_SOURCE=8_final abstract
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/8_final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(BUILD)/8_final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD)/8_final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(BUILD)/8_final.sdc $(HANDOFF)/$(LEVEL).sdc
-	cp $(ABSTRACT_VIEWS) $(HANDOFF)/
-	@echo "Wrote $(HANDOFF)"
+include flow/handoff.mk
 
 # Project checks in CI
 check:
@@ -283,17 +273,34 @@ script-tests:
 	! python3 scripts/check_drc_black_boxes.py tests/cases/drc_black_boxes/off_pins.txt $(BLACK_BOX_ARGS) \
 		| tee build/scripts/drc_black_boxes_bad.log
 	grep -q '^DRC BLACK BOXES FAIL: 1 of 2 markers lie off' build/scripts/drc_black_boxes_bad.log
+	bash tests/cases/handoff_missing/stand_in.sh build/scripts/handoff_missing
+	! $(MAKE) --no-print-directory HANDOFF_NO_BUILD=1 HANDOFF_DIR=build/scripts/handoff_missing/handoff \
+		HANDOFF_SLICE=build/scripts/handoff_missing/cfr_slice HANDOFF_TOP=build/scripts/handoff_missing/cfr_top \
+		handoff | tee build/scripts/handoff_missing.log
+	grep -q '^Hand-off: view cfr_slice_TT.lib is missing' build/scripts/handoff_missing.log
+	grep -q '^Hand-off: view cfr_top.spef is empty' build/scripts/handoff_missing.log
+	grep -q "^Hand-off: views cfr_slice.lef and cfr_slice_\*.lib come from '5_place'" build/scripts/handoff_missing.log
+	! python3 scripts/flat_netlist.py $(SLICE_NETLIST) $(SLICE_NETLIST) build/scripts/flat_netlist_clash.v \
+		| tee build/scripts/flat_netlist_clash.log
+	grep -q '^FAIL module cfr_slice is defined 2 times' build/scripts/flat_netlist_clash.log
+	! FLAT_NETLIST=$(TOP_NETLIST) sta -no_init -no_splash -threads 2 -exit scripts/flat_link.tcl \
+		| tee build/scripts/flat_link_bad.log
+	grep -q '^FAIL linker: .*module cfr_slice not found' build/scripts/flat_link_bad.log
+	$${PYTHON_EXE:-python3} tests/cases/top_gds_bad/layouts.py build/scripts/top_gds_bad
+	! $${PYTHON_EXE:-python3} scripts/check_top_gds.py build/scripts/top_gds_bad/top.gds build/scripts/top_gds_bad/slice.gds \
+		| tee build/scripts/top_gds_bad.log
+	grep -q '^FAIL cfr_slice in .* holds no shapes' build/scripts/top_gds_bad.log
 
 clean:
-	rm -rf build/cfr_slice build/cfr_top $(HASH)
+	rm -rf build/cfr_slice build/cfr_top build/handoff $(HASH)
 
-# Whole sign-off from a clean checkout: both levels to GDS and hand-off views, the command at each
-# level, then the project's own scripts. Every step runs, and any failure fails the target.
+# Whole sign-off from a clean checkout: both levels to GDS, the hand-off views, the command at each
+# level, then the project's own scripts. Every step after the build runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory LEVEL=cfr_slice THREADS=$(THREADS) gds views
-	$(MAKE) --no-print-directory LEVEL=cfr_top THREADS=$(THREADS) gds views
+	$(MAKE) --no-print-directory THREADS=$(THREADS) levels
 	@status=0; \
+	$(MAKE) --no-print-directory HANDOFF_NO_BUILD=1 handoff || status=1; \
 	signoff run signoff/cfr_slice.toml || status=1; \
 	signoff run signoff/cfr_top.toml || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cfr_slice scan-sim || status=1; \

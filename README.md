@@ -165,9 +165,9 @@ floorplan check (with a damaged database that it must reject). It prints
 
 ```
 make gds LEVEL=cfr_slice          # slice to build/cfr_slice/8_final.gds
-make views LEVEL=cfr_slice        # GDS, LEF, Liberty, netlist, SPEF and SDC in build/cfr_slice/handoff
 make gds LEVEL=cfr_top            # the top on the routed slice's views
-make signoff                      # both levels, the sign-off command at each and the project's scripts
+make handoff                      # both levels, then every hand-off view and MANIFEST in build/handoff
+make signoff                      # both levels, the hand-off, the sign-off command at each and the project's scripts
 ```
 
 The stages can also be run one at a time (`synth`, `floorplan`, `pdn`,
