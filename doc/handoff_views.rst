@@ -1,0 +1,162 @@
+.. Included by the Integration notes as their section on the hand-off views.
+
+Hand-off views
+--------------
+
+The peak canceller is handed to chip integration as the top ``cfr_top``
+with its eight copies of the antenna slice ``cfr_slice``. ``make handoff``
+builds both levels to GDS where they are not yet built, the slice first,
+and then copies every view into ``build/handoff/``. It also joins the two
+gate netlists into one flat netlist and writes ``MANIFEST``, which gives the
+size and SHA-256 of every file. The views listed here were collected from
+slice run 10 and top run 17. Top run 17 is not signed off, and its routing
+and LVS fail on four shorts of one net, so its views serve integration
+trials only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 26 24 16
+
+   * - Level
+     - File in ``build/handoff/``
+     - Content
+     - Made by target
+     - Made by
+   * - slice
+     - ``cfr_slice.gds``
+     - Layout, with the SRAMs as empty cells (the kit ships no SRAM layout)
+     - ``make gds LEVEL=cfr_slice``
+     - slice run 10
+   * - slice
+     - ``cfr_slice.lef``
+     - Abstract, with the pins and the occupied layers as obstructions
+     - ``make abstract LEVEL=cfr_slice ABSTRACT_SOURCE=8_final``
+     - slice run 10
+   * - slice
+     - ``cfr_slice_SS.lib``, ``cfr_slice_TT.lib``, ``cfr_slice_FF.lib``
+     - Timing models of the routed slice on its parasitics
+     - ``make abstract LEVEL=cfr_slice ABSTRACT_SOURCE=8_final``
+     - slice run 10
+   * - slice
+     - ``cfr_slice.v``
+     - Gate netlist without fill and tap cells
+     - ``make final LEVEL=cfr_slice``
+     - slice run 10
+   * - slice
+     - ``cfr_slice.spef``
+     - Parasitics extracted with the kit's rules, one set for every corner
+     - ``make final LEVEL=cfr_slice``
+     - slice run 10
+   * - slice
+     - ``cfr_slice_func.sdc``, ``cfr_slice_shift.sdc``
+     - Constraints of the functional and the scan shift mode, with the port budgets
+     - copied by ``make handoff``
+     - committed constraints, as read by slice run 10
+   * - top
+     - ``cfr_top.gds``
+     - Layout, with the eight slices' layout merged in
+     - ``make gds LEVEL=cfr_top``
+     - top run 17
+   * - top
+     - ``cfr_top.v``
+     - Gate netlist without fill and tap cells, with the slices as instances
+     - ``make final LEVEL=cfr_top``
+     - top run 17
+   * - top
+     - ``cfr_top.spef``
+     - Parasitics of the top's own nets
+     - ``make final LEVEL=cfr_top``
+     - top run 17
+   * - top
+     - ``cfr_top_func.sdc``, ``cfr_top_shift.sdc``
+     - Constraints of the functional and the scan shift mode, with the port budgets
+     - copied by ``make handoff``
+     - committed constraints, as read by top run 17
+   * - both
+     - ``environment.sdc``
+     - Uncertainty, derates, input drivers and output loads, read by every mode
+     - copied by ``make handoff``
+     - committed constraints
+   * - both
+     - ``cfr_top_flat.v``
+     - The top's and the slice's gate netlists in one file
+     - ``make handoff``
+     - top run 17 and slice run 10
+   * - both
+     - ``MANIFEST``
+     - Size in bytes and SHA-256 of every other file
+     - ``make handoff``
+     - top run 17 and slice run 10
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC reads ``environment.sdc`` from its own folder, so keep the
+files together. The port budgets count from the mean clock arrival at the
+level's registers, which the SDC measures with ``at_mean_arrival`` from the
+``signoff`` command's ``/opt/signoff/sdc.tcl``. You can therefore read the
+SDCs only where that command is installed. On the routed views, set the Tcl
+variable ``clock_tree_built`` to 1 before you read them, so that the arrival
+is measured on the built clock tree. The SDCs are copied from the checkout
+that runs ``make handoff``, so run it at a commit whose constraints are the
+ones the layout was built with. They have not changed since the commits of
+slice run 10 and top run 17.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file of the slice is written in an OpenROAD session that has
+only its own corner loaded, because with several corners loaded every model
+takes the slow clock-to-output times. The session reads the routed database
+and its SPEF with the functional SDC, and leaves out the SDC's driving cells,
+since a model would otherwise count a driver into every arc.
+
+Flat netlist
+~~~~~~~~~~~~
+
+``cfr_top_flat.v`` holds the module ``cfr_top`` followed by the module
+``cfr_slice``. Read it with the ASAP7 standard-cell and SRAM Liberty files
+and link ``cfr_top``. Read ``cfr_top.spef`` for the design and then
+``cfr_slice.spef`` once for each slice instance, for example
+``read_spef -path g_slice[0].u_slice cfr_slice.spef``, as ``make
+flat-timing`` does.
+
+Checks
+~~~~~~
+
+``make handoff`` fails, and names the view, when a source is missing or
+empty, or when the slice's LEF and Liberty were written from another stage
+than the routed database ``8_final``. It also fails when the two netlists
+define a module of the same name, when the flat netlist does not link in
+OpenSTA with all eight slice instances resolved, and when the top's GDS does
+not place eight instances of ``cfr_slice`` with the same shapes on every
+layer as ``cfr_slice.gds``. ``MANIFEST`` is written only after every check
+has passed. ``make script-tests`` runs each of these checks on a bad input.
+
+On slice run 10 and top run 17 the flat netlist links with 77,248 cells in
+each slice instance and 649,952 instances in all. The top's ``cfr_slice``
+cell holds 723,977 shapes on 14 layers and 211 child cells, as the slice's
+own GDS does.
+
+To check a copy that you received, compare it with the manifest in its
+folder:
+
+.. code-block:: sh
+
+   awk 'NR > 2 {print $3 "  " $1}' MANIFEST | sha256sum -c
+
+Building from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs ``make levels`` first. That target builds the slice
+through ``gds``, writes the slice's abstract from ``8_final`` and then
+builds the top through ``gds``, which takes hours. ``make signoff`` runs
+``make levels`` too and collects the views before the sign-off runs.
+
+``HANDOFF_NO_BUILD=1`` collects the views as ``build/cfr_slice`` and
+``build/cfr_top`` hold them, without asking make for the stages. Use it for
+builds that make would run again because a stage script has changed since.
+The views above were collected in this way, because the stage scripts have
+changed since slice run 10 and top run 17 and neither run has the route
+repair stage that the flow now ends with. ``HANDOFF_SLICE``, ``HANDOFF_TOP``
+and ``HANDOFF_DIR`` point the collection at other folders.
