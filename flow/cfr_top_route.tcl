@@ -5,11 +5,13 @@
 # slice's M6 supply strap: 6 and 8 shorts that it did not remove. A blockage on M7 along each pin
 # edge keeps those vias outside the slice.
 
-# The edge of a hardened block that holds most of its signal pins
-proc pin_edge {inst} {
+# The vertical edges of a hardened block that hold signal pins
+# Each slice has pins on both edges. With a blockage only on the edge that holds most of them, the
+# router of top run 17 dropped a via from M7 onto M6 75 nm inside g_slice[4]'s west edge, next to
+# its through_west_out[7] pin, and left four shorts with the slice's supply pins.
+proc pin_edges {inst} {
     set box [$inst getBBox]
-    set west 0
-    set east 0
+    set edges {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} {
             continue
@@ -17,21 +19,24 @@ proc pin_edge {inst} {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         if {$x - [$box xMin] < [$box xMax] - $x} {
-            incr west
+            lappend edges [$box xMin]
         } else {
-            incr east
+            lappend edges [$box xMax]
         }
     }
-    return [expr {$west > $east ? [$box xMin] : [$box xMax]}]
+    return [lsort -integer -unique $edges]
 }
 
-# The strip of the blockage along one block's pin edge, in database units
-proc edge_strip {inst} {
+# The strips of the blockage along one block's pin edges, in database units
+proc edge_strips {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set half [expr {int(round($::edge_blockage_width / 2.0 * $dbu))}]
     set box [$inst getBBox]
-    set edge [pin_edge $inst]
-    return [list [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+    set strips {}
+    foreach edge [pin_edges $inst] {
+        lappend strips [list [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+    }
+    return $strips
 }
 
 # The blockages of the pin edges that the block holds, by strip
@@ -53,9 +58,14 @@ proc remove_slice_edge_blockages {} {
     set made [edge_blockages_made]
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [dict exists $made [edge_strip $inst]]} {
-            odb::dbObstruction_destroy [dict get $made [edge_strip $inst]]
-            incr count
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach strip [edge_strips $inst] {
+            if {[dict exists $made $strip]} {
+                odb::dbObstruction_destroy [dict get $made $strip]
+                incr count
+            }
         }
     }
     puts "Routing: $count $::edge_blockage_layer blockages taken off the final database"
@@ -70,10 +80,11 @@ proc slice_edge_blockages {} {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
-        set strip [edge_strip $inst]
-        if {![dict exists $made $strip]} {
-            odb::dbObstruction_create $block $layer {*}$strip
-            incr count
+        foreach strip [edge_strips $inst] {
+            if {![dict exists $made $strip]} {
+                odb::dbObstruction_create $block $layer {*}$strip
+                incr count
+            }
         }
     }
     puts "Routing: $count new $::edge_blockage_layer blockages along the slices' pin edges"
