@@ -53,12 +53,16 @@ endef
 
 COMMON := $(call hashed,flow/common.tcl flow/load.tcl flow/$(LEVEL).tcl)
 
-# ECO rounds by level. A second round repairs on the first's extraction and routes again only the
-# changed cells' nets. On the top (top run 16) it took hold at FF from -12.7 to -5.3 ps but setup at
-# SS from -96.2 to -102.7 ps after its swap, so both levels end after one round; give
-# ECO_ROUNDS_cfr_top=2 on make's command line for two.
+# ECO rounds by level
+# The slice keeps one round that routes every net again, as in slice run 10. The top repairs in two
+# rounds, each routing again only the nets that it changed and those with markers, so that each
+# round's extraction keeps the wires that its repair was timed on (top run 18).
 ECO_ROUNDS_cfr_slice := 1
-ECO_ROUNDS_cfr_top := 1
+ECO_ROUNDS_cfr_top := 2
+ECO_REROUTE_cfr_slice := all
+ECO_REROUTE_cfr_top := changed
+ECO_REROUTE := $(ECO_REROUTE_$(LEVEL))
+ECO_MARKERS_ARG = $(if $(filter changed,$(ECO_REROUTE)),ECO_MARKERS=$(1))
 SWAP_RESULT := $(if $(filter 2,$(ECO_ROUNDS_$(LEVEL))),7_vt_swap_2,7_vt_swap)
 ROUTE_MARKERS := $(if $(filter 2,$(ECO_ROUNDS_$(LEVEL))),7_eco_2_drc.rpt,7_eco_drc.rpt)
 FINAL_SOURCE := 7_route_fix
@@ -135,7 +139,7 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/extract
 	$(call run_stage,EXTRACT_SOURCE=7_route $(OPENROAD) flow/extract.tcl,7_extract)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(COMMON) $(call hashed,flow/eco.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
-	$(call run_stage,$(OPENROAD) flow/eco.tcl,7_eco)
+	$(call run_stage,ECO_REROUTE=$(ECO_REROUTE) $(call ECO_MARKERS_ARG,7_route_drc.rpt) $(OPENROAD) flow/eco.tcl,7_eco)
 
 # Threshold-voltage swap on the extracted ECO database, which moves no wire
 $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb $(COMMON) $(call hashed,flow/extract.tcl)
@@ -144,11 +148,9 @@ $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb $(COMMON) $(call hashed,flow/extract.tcl
 $(BUILD)/7_vt_swap.odb: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/vt_swap.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
 	$(call run_stage,SWAP_SOURCE=7_eco $(OPENROAD) flow/vt_swap.tcl,7_vt_swap)
 
-# A second ECO round, on the swapped database and its extraction, with new wires estimated at the
-# platform's average layer; it routes again only the nets of the cells that it adds, resizes or
-# moves, and is swapped again (top run 16).
+# A second ECO round, on the swapped database and its extraction (the swap moves no wire), swapped again
 $(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
-	$(call run_stage,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_WIRE_RC=platform $(OPENROAD) flow/eco.tcl,7_eco_2)
+	$(call run_stage,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco.tcl,7_eco_2)
 
 $(BUILD)/7_eco_2.spef: $(BUILD)/7_eco_2.odb $(COMMON) $(call hashed,flow/extract.tcl)
 	$(call run_stage,EXTRACT_SOURCE=7_eco_2 $(OPENROAD) flow/extract.tcl,7_extract_eco_2)

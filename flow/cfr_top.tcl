@@ -68,6 +68,17 @@ set port_tree_of_own 0
 set port_late_limits_ps {55.0 45.0 40.0}
 set balanced_clock_ports {clk ring_clk}
 
+# The centre captures the half stations' candidates through the compare and the select of about
+# 550 registers, the worst path at SS (top run 17: -107.5 ps, of which 37 ps clock skew after
+# pessimism removal). Its own paths out had +222.9 ps and the paths into it +24 ps of hold at FF,
+# so the ECO clocks its registers 50 ps after the half stations' mean, in delay cells of about
+# 25 ps ahead of each of its clock leaves' register groups.
+set delayed_units {{u_spine.u_centre. u_spine.g_half 50.0}}
+set delay_step_ps 25.0
+# That moves the mean arrival of all registers about 17 ps later, so output registers that come more
+# than 20 ps before it get delay cells too.
+set port_early_limit_ps 20.0
+
 # Global routing
 # The slices' obstructions reach M6. With M7 as the router's top layer, the global router also
 # blocked M7 over them, and in top run 7 every net that had to pass a slice went round it through
@@ -97,6 +108,8 @@ set route_repair 1
 # The ECO on the routed database also repairs slew and capacitance on the extracted wires, since
 # top run 9 ended with 380 pins over the slew limit on sample nets that detoured round the slices.
 set eco_repair_design 1
+# The ECO times the nets that it changes on placement estimates, and the rest on the extraction.
+set eco_estimate 1
 # Flat timing read hold 8.4 ps worse than the top on the slices' views, on the sample outputs into
 # the output registers (top run 15: -21.1 against -12.7 ps at FF), so the ECO repairs hold to 15 ps.
 set eco_hold_margin 15

@@ -520,3 +520,69 @@ proc advance_late_port_leaves {clock limit_ps} {
     }
     return [lsort -unique $nets]
 }
+
+# Mean clock arrival at SS of the registers whose names begin with a prefix, on one clock or all
+proc unit_clock_mean {prefix {clock ""}} {
+    set arrivals {}
+    set pins [expr {$clock eq "" ? [all_registers -clock_pins] : [all_registers -clock_pins -clock $clock]}]
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock] && [string match "$prefix*" [string map {\\ ""} [$inst getName]]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "Clock: no register of $prefix is timed"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Delay the clock of some registers to a target arrival
+# The registers' clock pins on each clock net form a group, and a group whose mean arrival lies more
+# than half a step before the target gets as many delay cells ahead of its pins as the gap takes at
+# step_ps a cell, four at most. Needs the constraints, the clocks and parasitics.
+proc delay_clock_groups {insts target delay_cell step_ps tag} {
+    set groups [dict create]
+    foreach inst $insts {
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict lappend groups [[$iterm getNet] getName] [sta_pin $iterm]
+        }
+    }
+    set count 0
+    set moved 0
+    dict for {net pins} $groups {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set cells [expr {min(4, int(round(($target - $mean) / $step_ps)))}]
+        for {set layer 0} {$layer < $cells} {incr layer} {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+                -buffer_name clkdelay_${tag}_$count -net_name clk_${tag}_$count
+            incr count
+        }
+        if {$cells > 0} {
+            incr moved [llength $pins]
+        }
+    }
+    puts [format "Clock: %s target %.1f ps, %d delay cells ahead of %d of %d clock pins on %d nets" \
+        $tag $target $count $moved [llength $insts] [dict size $groups]]
+}
+
+# Delay one unit's registers to a reference unit's mean clock arrival plus late_ps
+proc delay_unit_clock {prefix reference late_ps delay_cell step_ps} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0 && [[$inst getMaster] isSequential]} {
+            lappend insts $inst
+        }
+    }
+    set tag [string map {. _ \[ _ \] _} [string trimright $prefix .]]
+    delay_clock_groups $insts [expr {[unit_clock_mean $reference] + $late_ps}] $delay_cell $step_ps $tag
+}
+
+# Delay the port registers that arrive more than early_ps before the mean of all the clock's registers
+# The sign-off holds them within 5% of the period of that mean (40.7 ps), and the delayed centre moves
+# the mean later.
+proc delay_early_port_registers {clock early_ps delay_cell step_ps} {
+    delay_clock_groups [port_registers] [expr {[unit_clock_mean "" $clock] - $early_ps}] $delay_cell $step_ps ports_early
+}

@@ -7,8 +7,9 @@ read_physical_views
 set corners {SS FF}
 
 # A round reads a routed database and its extraction and writes the repaired one. The first round
-# starts from detailed routing and routes every net again; a second round starts from the first's
-# swapped database and routes again only the nets of the cells that it adds, resizes or moves.
+# starts from detailed routing, a second from the first's swapped database. A round routes every
+# net again (ECO_REROUTE=all) or only the nets of the cells that it adds, resizes or moves, with
+# those that the source's router left with markers (ECO_REROUTE=changed, ECO_MARKERS).
 set source_name [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
 set spef_name [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $source_name}]
 set output_name [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
@@ -16,7 +17,6 @@ set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all
 if {$reroute ni {all changed}} {
     error "ECO: ECO_REROUTE is all or changed, not $reroute"
 }
-set move_clock_leaves [expr {$reroute eq "all"}]
 load_checkpoint $build_dir/$source_name.odb $corners
 set block [ord::get_db_block]
 set spef $build_dir/$spef_name.spef
@@ -55,23 +55,44 @@ if {![grt::have_routes]} {
 }
 route_globally -start_incremental
 
-# Bring the level's port registers back to their clock target on the extracted wires
-# Only the first round moves clock leaves: their nets then have no extracted wires, and reading the
-# extraction again leaves them with parasitics of the old connections (STA-1651, top run 15).
-if {[info exists cts_script] && $move_clock_leaves} {
-    source $cts_script
-    rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps
+# Estimate the nets that the repair changes from their placement, where the level asks for it
+# Without an estimate the resizer timed its new and changed nets on wire load models (EST-0027), so
+# the first round of top run 17 repaired to +10.5 ps and its extraction read -190.4 ps. Estimates
+# from the global routes stopped repair_design with RSZ-0074 on a second round (top run 17), whose
+# loaded guides miss pins that the first round legalized. The estimate covers every net, so the
+# extraction is read over it again for the nets that stay as routed. The slice keeps the repair of
+# slice run 10, which its sign-off passed.
+if {[info exists eco_estimate] && $eco_estimate} {
+    estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
 }
-# A round run with ECO_WIRE_RC=platform estimates new wires with the platform's average layer
-# instead of the level's signal layer: the top's first round repaired to -27.9 ps on M6 estimates,
-# and its rerouted sample nets, partly on M3 at three times M6's resistance, came out at -112.8 ps
-# (top run 15). The second round of top run 16 ran with it.
-if {[info exists ::env(ECO_WIRE_RC)] && $::env(ECO_WIRE_RC) eq "platform"} {
-    source $platform_dir/setRC.tcl
+
+# Bring the level's port registers back to their clock target on the extracted wires
+# Only the first round, on the detailed route, moves clock leaves: their nets then have no extracted
+# wires, and reading the extraction again in a later round leaves them with parasitics of the old
+# connections (STA-1651, top run 15).
+set clock_nets {}
+if {[info exists cts_script] && $source_name eq "7_route"} {
+    source $cts_script
+    set clock_nets [rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps]
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
 }
+
+# Delay the clock of the units that the level names, on the extracted wires
+if {[info exists cts_script] && [info exists delayed_units]} {
+    source $cts_script
+    foreach unit $delayed_units {
+        delay_unit_clock {*}$unit $port_delay_cell $delay_step_ps
+    }
+    if {[info exists port_early_limit_ps]} {
+        delay_early_port_registers [lindex $port_register_clocks 0] $port_early_limit_ps $port_delay_cell $delay_step_ps
+    }
+}
+
 # Slew is repaired to 10% under the limit, since routing every net again from the guides left 18
 # pins at FF up to 3% over it (slice run 9), where the repair had found one.
 if {[info exists eco_repair_design] && $eco_repair_design} {
@@ -90,6 +111,9 @@ detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 global_connect
 
+# Report the repaired timing, which the round's extraction is compared with
+report_corner_timing $corners $build_dir/${output_name}_repaired.rpt
+
 # Count the added, resized or moved cells, and collect their nets
 set changed 0
 set changed_nets [dict create]
@@ -105,7 +129,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $clock_nets {
+    dict set changed_nets [$net getName] $net
+}
 puts "ECO: $changed cells added, resized or moved, on [dict size $changed_nets] nets"
+
+# Add the nets that the source's router left with markers
+if {[info exists ::env(ECO_MARKERS)]} {
+    set marker_report $build_dir/$::env(ECO_MARKERS)
+    if {![file exists $marker_report]} {
+        error "ECO: no marker report $marker_report"
+    }
+    set report [open $marker_report]
+    set marked 0
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} {
+            error "ECO: marker net [string range $name 4 end] is not in the database"
+        }
+        if {![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+            incr marked
+        }
+    }
+    close $report
+    puts "ECO: $marked nets with markers in $::env(ECO_MARKERS) are routed again too"
+}
 if {[info exists route_script]} {
     source $route_script
     slice_edge_blockages
