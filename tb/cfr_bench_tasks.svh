@@ -270,6 +270,19 @@
         until_cycle(rst_to + SETTLE);
     endtask
 
+    // Read registers, all in flight together
+    task automatic read_registers(int nodes[4], int addresses[4], int count, output logic [15:0] values[4]);
+        int ids[4];
+        for (int i = 0; i < count; i++)
+            ids[i] = ring.read(nodes[i], addresses[i]);
+        for (int i = 0; i < count; i++) begin
+            ring.wait_done(ids[i]);
+            values[i] = ring.reply[ids[i]];
+            if (!ring.arrived[ids[i]])
+                fail($sformatf("no answer from node %0d to the read of %03h", nodes[i], addresses[i]));
+        end
+    endtask
+
     // Write the threshold of bank 1 to a node and cut its transfer, counting the
     // offset from the cycle the packet reaches the node (arrival cycles after it leaves).
     task automatic cut_threshold_write(int node, int mode, int offset, int arrival, int low, int high,

@@ -250,17 +250,9 @@ module cfr_slice_tb;
 
     // reset sweep of the slice
 
-    // Read registers of this slice, all in flight together
+    // Read registers of this slice
     task automatic read_status(int addresses[4], int count, output logic [15:0] values[4]);
-        int ids[4];
-        for (int i = 0; i < count; i++)
-            ids[i] = ring.read(int'(slice_id), addresses[i]);
-        for (int i = 0; i < count; i++) begin
-            ring.wait_done(ids[i]);
-            values[i] = ring.reply[ids[i]];
-            if (!ring.arrived[ids[i]])
-                fail($sformatf("no answer to the read of %03h", addresses[i]));
-        end
+        read_registers('{4{int'(slice_id)}}, addresses, count, values);
     endtask
 
     function automatic int window_close(int start, int window);

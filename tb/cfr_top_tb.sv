@@ -207,19 +207,6 @@ module cfr_top_tb;
     // A status read may return a value three ring cycles old.
     localparam int READ_MARGIN = 50;
 
-    // Read registers, all in flight together
-    task automatic read_registers(int nodes[4], int addresses[4], int count, output logic [15:0] values[4]);
-        int ids[4];
-        for (int i = 0; i < count; i++)
-            ids[i] = ring.read(nodes[i], addresses[i]);
-        for (int i = 0; i < count; i++) begin
-            ring.wait_done(ids[i]);
-            values[i] = ring.reply[ids[i]];
-            if (!ring.arrived[ids[i]])
-                fail($sformatf("no answer from node %0d to the read of %03h", nodes[i], addresses[i]));
-        end
-    endtask
-
     function automatic int window_close(int start, int window);
         return start + 10 * (8 * window + 7) + 7;
     endfunction
