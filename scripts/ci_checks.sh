@@ -21,7 +21,9 @@ for name in "${steps[@]}"; do
 done
 
 # Split the cores between four lanes, sized for a 15-core CI machine
-# A smaller CORES scales every lane down to at least one thread, and the top lane takes what is left.
+# A smaller CORES scales every lane down to at least one thread, and the top lane takes what is
+# left. The top's mutants set the run's length, so their lane keeps at least half of the cores,
+# even where the lanes then take more threads than CORES (below six).
 cores=${CORES:-4}
 share() {
     local threads=$(($1 * cores / 15))
@@ -31,7 +33,7 @@ slice_threads=$(share 2)
 place_threads=$(share 3)
 bench_threads=$(share 2)
 top_threads=$((cores - slice_threads - place_threads - bench_threads))
-[ "$top_threads" -gt 0 ] || top_threads=1
+[ "$top_threads" -ge $(((cores + 1) / 2)) ] || top_threads=$(((cores + 1) / 2))
 
 # Run one step, keep its log and write its outcome
 step() {
