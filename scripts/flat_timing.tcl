@@ -203,8 +203,8 @@ set interface_of [dict create \
     candidate candidate beam beam slot_sync beam \
     ring_in_data ring_in ring_in_valid ring_in slice_id ring_in \
     ring_out_data ring_out ring_out_valid ring_out \
-    through_east_in through_in through_west_in through_in \
-    through_east_out through_out through_west_out through_out \
+    through_east_in through_east_in through_west_in through_west_in \
+    through_east_out through_east_out through_west_out through_west_out \
     scan_in scan_in scan_out scan_out scan_en test scan_mode test \
     rst_n resets ring_rst_n resets]
 
@@ -261,6 +261,87 @@ foreach slice $slices {
     puts "Timed the ports of $slice in [expr {[clock seconds] - $started}] s"
 }
 close $boundary
+
+# Time the buses between the spine's stations and from the output registers to the ports
+# The sources are registers and the ends are data pins or ports, so scan paths into SI stay out.
+set buses {}
+for {set row 0} {$row < 4} {incr row} {
+    set half [expr {$row / 2}]
+    lappend buses "row_candidates\[$row\]" u_spine.g_row\[$row\] u_spine.g_half\[$half\] \
+        [list cells "u_spine.g_row\[$row\].u_row.candidate\[*"] [list pins "u_spine.g_half\[$half\].u_half.candidate\[*/D"]
+}
+for {set half 0} {$half < 2} {incr half} {
+    lappend buses "half_candidates\[$half\]" u_spine.g_half\[$half\] u_spine.u_centre \
+        [list cells "u_spine.g_half\[$half\].u_half.candidate\[*"] [list pins "u_spine.u_centre.*/D"]
+}
+for {set half 0} {$half < 2} {incr half} {
+    lappend buses broadcast u_spine.u_centre u_spine.g_half\[$half\] \
+        [list cells "u_spine.u_centre.broadcast\[*"] [list pins "u_spine.g_half\[$half\].u_half.beam\[*/D"]
+    lappend buses centre_slot u_spine u_spine.g_half\[$half\] \
+        {} [list pins "u_spine.g_half\[$half\].u_half.slot_out\[*/D"]
+}
+for {set row 0} {$row < 4} {incr row} {
+    set half [expr {$row / 2}]
+    lappend buses "half_beams\[$half\]" u_spine.g_half\[$half\] u_spine.g_row\[$row\] \
+        [list cells "u_spine.g_half\[$half\].u_half.beam\[* u_spine.g_half\[$half\].u_half.slot_out\[*"] \
+        [list pins "u_spine.g_row\[$row\].u_row.beam\[*/D u_spine.g_row\[$row\].u_row.slot_out\[*/D"]
+}
+lappend buses in_slot in_slot u_spine {ports in_slot} {}
+for {set slice 0} {$slice < 8} {incr slice} {
+    set registers [list "out_valid\[$slice\]*" "out_first\[$slice\]*"]
+    set outputs [list "out_valid\[$slice\]" "out_first\[$slice\]"]
+    for {set bit [expr {32 * $slice}]} {$bit < 32 * $slice + 32} {incr bit} {
+        lappend registers "out_iq\[$bit\]*"
+        lappend outputs "out_iq\[$bit\]"
+    }
+    lappend buses "output_registers\[$slice\]" top ports [list cells $registers] [list ports $outputs]
+}
+
+set bus_report [open $out/buses.txt w]
+set header [format "%-20s %-22s %-22s %9s %9s" bus from to "setup ps" "hold ps"]
+puts $header
+puts $summary $header
+puts $bus_report $header
+foreach {bus from to sources ends} $buses {
+    set options {}
+    foreach {option spec} [list -from $sources -to $ends] {
+        if {[llength $spec] == 0} {
+            continue
+        }
+        lassign $spec kind patterns
+        set objects [get_$kind -quiet $patterns]
+        if {[llength $objects] == 0} {
+            fail "bus $bus from $from to $to: no $kind match $patterns"
+            set options {}
+            break
+        }
+        lappend options $option $objects
+    }
+    if {[llength $options] == 0} {
+        continue
+    }
+    set slack(max) ""
+    set slack(min) ""
+    foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths {*}$options -path_delay $side -group_path_count 1]
+        if {[llength $paths] == 0} {
+            fail "bus $bus from $from to $to: no $check path"
+            continue
+        }
+        set slack($side) [get_property [lindex $paths 0] slack]
+        if {$slack($side) < 0} {
+            fail [format "bus %s from %s to %s %s slack %.1f ps" $bus $from $to $check $slack($side)]
+        }
+    }
+    set line [format "%-20s %-22s %-22s %9s %9s" $bus $from $to \
+        [expr {$slack(max) eq "" ? "-" : [format %.1f $slack(max)]}] \
+        [expr {$slack(min) eq "" ? "-" : [format %.1f $slack(min)]}]]
+    puts $line
+    puts $summary $line
+    puts $bus_report $line
+}
+close $bus_report
 
 # Report the worst crossing path of each interface over the eight slices
 close [open $out/boundary_paths.rpt w]
