@@ -292,6 +292,7 @@ script-tests:
 	! $${PYTHON_EXE:-python3} scripts/check_top_gds.py build/scripts/top_gds_bad/top.gds build/scripts/top_gds_bad/slice.gds \
 		| tee build/scripts/top_gds_bad.log
 	grep -q '^FAIL cfr_slice in .* holds no shapes' build/scripts/top_gds_bad.log
+	$(MAKE) --no-print-directory as-built-bad
 
 clean:
 	rm -rf build/cfr_slice build/cfr_top build/handoff $(HASH)
@@ -316,3 +317,5 @@ signoff:
 	$(MAKE) --no-print-directory script-tests || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
 	exit $$status
+
+include flow/as_built.mk
