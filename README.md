@@ -189,6 +189,11 @@ The project's own checks, which `make signoff` also runs:
 | `make probes` | both benches with their checks on internal registers, every run |
 | `make script-tests` | each of these on a damaged input, where it must fail |
 
+Once a layout has its flat timing, sign-off and netlist simulation,
+`make as-built TOP_RUN="top run 17" SLICE_RUN="slice run 10"` writes the
+as-built tables in `doc/tables/` (port budgets, buses, IR drop and power,
+loop and latency) from those outputs and the routed DEF.
+
 ## Tools
 
 The flow needs the machine's `signoff` command (version 1.6d), which is the
@@ -217,5 +222,5 @@ drc-black-boxes` places every marker of those two rules on an SRAM pin.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `scripts/` | Project checks |
-| `doc/` | Specification, interface, review table, bus plan, integration notes |
+| `doc/` | Specification, interface, review table, bus plan, integration notes, and the generated as-built tables in `doc/tables/` |
 | `runs/` | Table of runs, run records and layout pictures |
