@@ -6,6 +6,8 @@ SLICE_RUN ?=
 FLAT_TIMING_DIR ?= build/netsim/flat_timing
 LATENCY_LOG ?= build/netsim/latency/run.log
 TOP_DEF ?= build/cfr_top/8_final.def
+TOP_ODB ?= build/cfr_top/8_final.odb
+SLICE_ODB ?= build/cfr_slice/8_final.odb
 SLICE_LEF ?= build/cfr_slice/cfr_slice.lef
 TOP_SIGNOFF ?= build/signoff/cfr_top
 SLICE_SIGNOFF ?= build/signoff/cfr_slice
@@ -27,7 +29,8 @@ as-built:
 	python3 scripts/as_built/bus_plan.py --top-def $(TOP_DEF) --lef $(CELL_LEFS) $(SLICE_LEF) \
 		--flat-timing $(FLAT_TIMING_DIR) --run "$(TOP_RUN) with $(SLICE_RUN)" --out $(TABLES)/bus_plan.rst || status=1; \
 	python3 scripts/as_built/ir_power.py --top-signoff $(TOP_SIGNOFF) --slice-signoff $(SLICE_SIGNOFF) \
-		--limit $(IR_LIMIT_PCT) --run "the sign-off of $(TOP_RUN) and of $(SLICE_RUN)" --out $(TABLES)/ir_power.rst || status=1; \
+		--top-odb $(TOP_ODB) --slice-odb $(SLICE_ODB) --limit $(IR_LIMIT_PCT) \
+		--run "the sign-off of $(TOP_RUN) and of $(SLICE_RUN)" --out $(TABLES)/ir_power.rst || status=1; \
 	python3 scripts/as_built/loop_latency.py --log $(LATENCY_LOG) \
 		--run "netlist simulation of $(TOP_RUN) with $(SLICE_RUN)" --out $(TABLES)/loop_latency.rst || status=1; \
 	exit $$status
@@ -45,11 +48,16 @@ as-built-bad:
 		--flat-timing $(FLAT_TIMING_DIR) --run test --out $(BAD_TABLES)/bus_plan.rst | tee $(BAD_TABLES)/bus_plan.log
 	grep -q '^AS-BUILT FAIL bus_plan: .*no_nets.def has no NETS section' $(BAD_TABLES)/bus_plan.log
 	! python3 scripts/as_built/ir_power.py --top-signoff $(AS_BUILT_CASES)/no_vss --slice-signoff $(AS_BUILT_CASES)/no_vss \
-		--limit $(IR_LIMIT_PCT) --run test --out $(BAD_TABLES)/ir_power.rst | tee $(BAD_TABLES)/ir_power.log
+		--top-odb $(TOP_ODB) --slice-odb $(SLICE_ODB) --limit $(IR_LIMIT_PCT) --run test --out $(BAD_TABLES)/ir_power.rst \
+		| tee $(BAD_TABLES)/ir_power.log
 	grep -q '^AS-BUILT FAIL ir_power: .*VSS.log has no IR report' $(BAD_TABLES)/ir_power.log
+	! python3 scripts/as_built/ir_power.py --top-signoff $(AS_BUILT_CASES)/other_layout --slice-signoff $(AS_BUILT_CASES)/other_layout \
+		--top-odb $(AS_BUILT_CASES)/no_nets.def --slice-odb $(AS_BUILT_CASES)/no_nets.def --limit $(IR_LIMIT_PCT) --run test \
+		--out $(BAD_TABLES)/ir_power.rst | tee $(BAD_TABLES)/ir_power_other.log
+	grep -q '^AS-BUILT FAIL ir_power: .*was made from another database' $(BAD_TABLES)/ir_power_other.log
 	! python3 scripts/as_built/loop_latency.py --log $(AS_BUILT_CASES)/antenna_missing.log --run test \
 		--out $(BAD_TABLES)/loop_latency.rst | tee $(BAD_TABLES)/loop_latency.log
 	grep -q '^AS-BUILT FAIL loop_latency: .*gives the latency of 63 antennas' $(BAD_TABLES)/loop_latency.log
 	@test ! -e $(BAD_TABLES)/budgets.rst -a ! -e $(BAD_TABLES)/bus_plan.rst -a ! -e $(BAD_TABLES)/ir_power.rst \
 		-a ! -e $(BAD_TABLES)/loop_latency.rst || { echo "AS-BUILT FAIL: a table was written from a bad input"; exit 1; }
-	@echo "AS-BUILT BAD INPUTS: 4 of 4 generators failed, as they must"
+	@echo "AS-BUILT BAD INPUTS: all 5 cases failed, as they must"

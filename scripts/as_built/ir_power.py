@@ -2,6 +2,7 @@
 # Static IR drop and power of both levels
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -66,8 +67,22 @@ def read_report(folder):
     if workload is None:
         raise InputError(f"{path} does not name the power run's workload")
     notes = checks["power"].get("notes", []) + checks["ir"].get("notes", [])
+    databases = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")}
     return {"name": report.get("name", "?"), "limits": limits, "places": places, "power": power,
-            "workload": workload, "notes": notes}
+            "workload": workload, "notes": notes, "databases": databases, "path": path}
+
+
+def check_database(report, odb):
+    """Fail unless the sign-off ran on this database."""
+    need(odb)
+    if not report["databases"]:
+        raise InputError(f"{report['path']} records no database among its inputs")
+    digest = hashlib.sha256()
+    with open(odb, "rb") as data:
+        for block in iter(lambda: data.read(1 << 22), b""):
+            digest.update(block)
+    if digest.hexdigest() not in report["databases"].values():
+        raise InputError(f"{report['path']} was made from another database than {odb}")
 
 
 def generate(arguments):
@@ -78,6 +93,8 @@ def generate(arguments):
         reports[level] = read_report(folder)
         for rail in RAILS:
             drops[level, rail] = read_ir(folder, rail)
+    check_database(reports["Top"], arguments.top_odb)
+    check_database(reports["Slice"], arguments.slice_odb)
     print(f"Read the IR and power results of {reports['Top']['name']} and {reports['Slice']['name']}")
 
     rows = []
@@ -116,6 +133,7 @@ def generate(arguments):
     body += (f"\nMacros are the SRAMs in the slice and the eight slices in the top. Leakage is {leakage}. "
              "The sign-off notes:\n\n" + "".join(f"- {note[0].upper()}{note[1:]}.\n" for note in notes))
     sources = [os.path.join(folder, part) for _, folder in levels for part in ("ir/{VDD,VSS}.log", "report.json")]
+    sources += [f"{arguments.top_odb} and {arguments.slice_odb} (the databases that the reports name)"]
     write_table(arguments.out, "scripts/as_built/ir_power.py", arguments.run, sources, body)
 
 
@@ -123,6 +141,8 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop and power from the sign-off outputs")
     parser.add_argument("--top-signoff", required=True, help="output folder of the top's sign-off")
     parser.add_argument("--slice-signoff", required=True, help="output folder of the slice's sign-off")
+    parser.add_argument("--top-odb", required=True, help="the routed top that the tables describe")
+    parser.add_argument("--slice-odb", required=True, help="the routed slice that the tables describe")
     parser.add_argument("--limit", type=float, required=True, help="static drop limit of a rail, in %")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
