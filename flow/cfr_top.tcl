@@ -109,7 +109,12 @@ set route_repair 1
 # top run 9 ended with 380 pins over the slew limit on sample nets that detoured round the slices.
 set eco_repair_design 1
 # The ECO times the nets that it changes on placement estimates, and the rest on the extraction.
+# Those estimates read setup 32 ps better than the extraction after the second round of top run 18,
+# so setup is repaired to a margin of 40 ps, and nets that the extraction shows over the slew limit
+# are split when their loads lie more than 60 um from the driver.
 set eco_estimate 1
+set eco_setup_margin 40.0
+set eco_split_slew_um 60.0
 # Flat timing read hold 8.4 ps worse than the top on the slices' views, on the sample outputs into
 # the output registers (top run 15: -21.1 against -12.7 ps at FF), so the ECO repairs hold to 15 ps.
 set eco_hold_margin 15

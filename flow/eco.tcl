@@ -98,8 +98,60 @@ if {[info exists cts_script] && [info exists delayed_units]} {
 if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -verbose -slew_margin 10
 }
+
+# Split the extracted nets that still break the slew limit
+# The resizer buffers a net on its own estimate of the wire, so three nets of 159 to 219 um, two of
+# them from channel repeaters on M3, kept up to 431 ps of slew through two rounds (top run 18). Each
+# such net gets a buffer halfway between its driver and the loads over the limit.
+if {[info exists eco_split_slew_um]} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set loads [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+                dict set loads [get_full_name [get_nets -of_objects $pin]] $name 1
+            }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    dict for {name pins} $loads {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [pin_centre [$driver getBBox]] x0 y0
+        set xs {}
+        set ys {}
+        foreach pin [dict keys $pins] {
+            lassign [pin_centre [[sta::sta_to_db_pin [get_pins $pin]] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        if {abs($x1 - $x0) + abs($y1 - $y0) < $eco_split_slew_um * $dbu} {
+            continue
+        }
+        insert_buffer -buffer_cell $channel_repeater_cell -load_pins [lmap pin [dict keys $pins] {get_pins $pin}] \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name slewbuf_$split -net_name slewnet_$split
+        incr split
+    }
+    puts "ECO: $split extracted nets over the slew limit split halfway"
+}
 # Where setup repair still stops, the routed database goes on unchanged, and the log says so.
-if {[catch {repair_setup 10.0} message]} {
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10.0}]
+if {[catch {repair_setup $setup_margin} message]} {
     puts "ECO: setup repair stopped ($message), so the routed database goes on without the ECO"
     file copy -force $build_dir/$source_name.odb $build_dir/$output_name.odb
     puts "Wrote $build_dir/$output_name.odb, a copy of $build_dir/$source_name.odb"
