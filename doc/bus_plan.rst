@@ -9,7 +9,7 @@ crossing of a slice is the register ring, which passes through the slice's
 feedthrough. Every sample output leaves from a register beside its port,
 and no other register sits on a sample path.
 
-This page describes the buses as built in top run 17 on slice run 10. The
+This page describes the buses as built in top run 18 on slice run 10. The
 tables at the end are generated from that run's routed DEF and its flat
 timing, and you regenerate them for a new layout with ``make as-built``.
 
@@ -82,18 +82,16 @@ describes the clock trees (*Clocking*).
 Timing
 ------
 
-In the flat timing of top run 17 (functional mode, worst of SS and FF),
-every bus into or out of a slice meets setup. The tightest are the
-candidates and the sample inputs of row 3, with 17.3 ps and 28.1 ps. Two
-buses miss setup at SS. The lower half station's candidates into the
-centre miss by 107.5 ps, which is the top's worst path, and ``in_slot``
-misses by 6.4 ps. ``in_slot`` runs through a BUFx16f and two BUFx2 onto
-the gate with the top's worst slew in sign-off, 494 ps against the
-320 ps limit. Hold at FF misses
-on the sample outputs of ``g_slice[5]`` (19.1 ps) and ``g_slice[2]``
-(0.6 ps) and on the candidates of ``g_slice[2]`` (1.6 ps).
+In the flat timing of top run 18 (functional mode, worst of SS and FF),
+every bus into or out of a slice meets setup and hold. The tightest are the
+candidates of ``g_slice[1]`` and the sample inputs of row 3, with 10.6 ps
+and 25.5 ps of setup, and the candidates of ``g_slice[4]`` with 4.2 ps of
+hold. One bus misses setup at SS: the lower half station's candidates into
+the centre, by 20.6 ps, which is the top's worst path. ``in_slot`` now meets
+setup by 22.6 ps (−6.4 ps in top run 17, where its gate had the top's worst
+slew).
 
-Figures of top run 17
+Figures of top run 18
 ---------------------
 
 .. include:: tables/bus_plan.rst
@@ -106,7 +104,7 @@ Run the flat timing of the routed netlists, then generate the tables:
 .. code-block:: sh
 
    make flat-timing
-   make as-built TOP_RUN="top run 17" SLICE_RUN="slice run 10"
+   make as-built TOP_RUN="top run 18" SLICE_RUN="slice run 10"
 
 ``scripts/as_built/bus_plan.py`` follows every bit of a bus in the routed
 DEF from its driving pin or register through each buffer and inverter to

@@ -447,6 +447,18 @@ the routed database the ECO moves each clock leaf buffer whose output
 registers come more than 55, then 45, then 40 ps after the mean one level up
 the tree.
 
+The centre's registers are clocked later than the rest of the spine. The
+half stations' candidates reach the centre's step-size and digit registers
+through the compare and the select of about 550 registers, the longest
+register-to-register path of the top, while the centre's own paths out keep
+more than 200 ps of setup slack. On the routed database the ECO therefore
+puts BUFx4 delay cells of about 25 ps ahead of the centre's registers on each
+of its clock leaves, until each leaf's registers arrive 50 ps after the half
+stations' mean (322 cells on its 181 leaves in top run 18). That
+moves the mean of all the top's registers about 17 ps later, so output
+registers that then come more than 20 ps before the mean get a delay cell
+too.
+
 The output registers stay on the register tree. On a tree of their own, from
 a buffer beside the ``clk`` port (top run 11), they were reached 443 ps after
 the other registers, and the tree builder's latency balancing delayed the

@@ -343,6 +343,24 @@ them exist.
      -
      - not run
      -
+   * - top run 18
+     - top
+     - two ECO rounds on top run 17's final database, changed nets only, centre clocked 50 ps later; swap, GDS
+     - −20.6 (sign-off −20.6)
+     - −644
+     - +13.8 (FF)
+     - 0
+     - 0 router markers
+     - 173,475 µm², 64%
+   * - top sign-off 6
+     - top
+     - every group but drc on top run 18 (routing and lvs pass their items; open: slack, electrical, record)
+     - −20.6
+     - −644
+     - +13.8 (FF)
+     -
+     - not run
+     -
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the
