@@ -198,13 +198,15 @@ On this run's final netlist with slice run 10's, in the main checkout:
    make LEVEL=cfr_top targets   TARGETS PASS (SLVT 10.6%, outline 443.232 x 617.760 um, notch, channels 8.64 um)
    make netlist-sim             NETLIST LATENCY PASS: round trip 8 cycles in every slice, latency 325 on all 64
    make LEVEL=cfr_top scan-sim  first run: SCAN FAIL, the Verilator build did not link (undefined
-                                cfr_slice_protectlib_* in its hierarchical build); run again after removing
-                                build/scripts/scan_shift/cfr_top/obj: SCAN PASS (34 chains)
+                                cfr_slice_protectlib_* in its hierarchical build); run again: SCAN PASS (34 chains)
    make four-state              FOUR-STATE PASS (6 slice outputs, 41 top outputs)
 
-The first scan run failed in the build, not in the simulation: the
-hierarchical build reused the object folder of an earlier run. The script
-does not clear that folder, which is a weakness that it keeps.
+The first scan run failed in the Verilator build, not in the simulation,
+and its cause was not found: the script clears its object folder before
+each build, and the kernel logged no memory kill. The second run, started
+by hand a few minutes later after the object folder was removed by hand as
+well, passed. The failure stays
+listed as an unexplained weakness of the script's build.
 
 Reading
 -------
