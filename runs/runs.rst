@@ -354,12 +354,12 @@ them exist.
      - 173,475 µm², 64%
    * - top sign-off 6
      - top
-     - every group but drc on top run 18 (routing and lvs pass their items; open: slack, electrical, record)
+     - every group but drc on top run 18 (routing and lvs pass their items; open: slack, electrical, record), and drc alone
      - −20.6
      - −644
      - +13.8 (FF)
      -
-     - not run
+     - drc: M4.W.3 3,634 and M4.S.2 68 markers, all on SRAM pins (``tool:`` row)
      -
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2

@@ -163,6 +163,28 @@ repeaters, 159 and 192 µm on M3 (``channel_repeater_597_out`` into
 ``out_iq[209]``), and one from a placement buffer, 219 µm on M7 with six
 loads (``net8432``).
 
+DRC
+---
+
+``signoff run signoff/cfr_top.toml --only drc -j 6 --out /var/cache/so-t18-drc``
+on this run's GDS (84 minutes, beside the other runs), then
+``make drc-black-boxes`` on its markers:
+
+::
+
+   OPEN  drc  3 of 5 items passed, 5044 s
+              fail rule/M4.S.2: 68 of 'Min. horizontal spacing between M4 : 40nm'; stock blocks have none
+              fail rule/M4.W.3: 3634 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+              note: the deck ran on 558 of the die's 2790 windows; --seed draws others
+              note: 300513 markers lie in 18 rules that stock blocks break too, and are not judged
+   8 slices, 8 SRAMs in each, 8656 SRAM pin shapes on M4
+   markers: M4.S.2 68, M4.W.3 3634
+   DRC BLACK BOXES PASS: all 3702 markers lie within 0.1 um of an SRAM pin
+
+Only the two rules of the ``tool:`` row fail, and every marker lies on an
+SRAM pin inside a slice, so the row stands. The other 2,232 windows were not
+checked.
+
 Flat timing
 -----------
 
