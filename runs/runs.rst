@@ -361,6 +361,24 @@ them exist.
      -
      - drc: M4.W.3 3,634 and M4.S.2 68 markers, all on SRAM pins (``tool:`` row)
      -
+   * - top run 19
+     - top
+     - a third ECO round on top run 18 (setup margin 40 ps, long nets over the slew limit split); swap, GDS
+     - −18.3 (sign-off −18.3)
+     - −354
+     - +14.6 (FF)
+     - 0
+     - 0 router markers
+     - 173,481 µm², 64%
+   * - top sign-off 7
+     - top
+     - slack, electrical, clocks, routing, lvs, equiv, gatesim and the layout groups on top run 19 (electrical, routing, lvs pass their items; open: slack)
+     - −18.3
+     - −354
+     - +14.6 (FF)
+     -
+     - not run
+     -
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

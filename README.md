@@ -8,25 +8,21 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed antenna slice](runs/slice_run_10.png)
+![Routed top of top run 18: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_18.png)
 
-The design is **not signed off**; the antenna slice is. Slice run 10
-(slice run 9's clean build, its ECO and the threshold-voltage swap that
-this flow adds) passes its whole sign-off run (SIGNOFF PASS). The top's
-latest build is top run 17, routed again from top run 14's clock tree with
-its critical nets routed resistance-aware. Its sign-off without drc (top
-sign-off 5) passes 24 checks, among them the output registers' clock,
-static drop (1.99%), levels, equivalence and gate simulation. The bottom
-row's sample inputs now meet setup by 66.7 ps in flat timing (−115.7 ps in
-top run 15). Setup at SS misses by 107.5 ps, worst inside the spine on
-the candidate paths from the lower half station into the centre, and hold at
-FF by 11.3 ps on two endpoints; 80 pins are over the slew limit. The ECO's
-route left four shorts on one net at a slice's edge, on which routing and
-LVS fail; the new route repair stage routes that net again, and its run on
-top run 17 is not yet through. The top's DRC (top run 15) fails two M4
-rules on the SRAM pins inside the slices, where the sign-off stands no
-LEF pins in at the top (a `tool:` row, with the project's own check in its
-place).
+The design is **not signed off**; the antenna slice is. Slice run 10 passes
+its whole sign-off run (SIGNOFF PASS). The top's latest layout is top run 19,
+three ECO rounds on top run 17 that repair on the extraction, route again
+only the nets that they change, clock the spine's centre 50 ps later and
+split the long nets that stay over the slew limit. Top run 18, after two of
+those rounds, carries the top's last sign-off without drc (top sign-off 6,
+24 checks pass) and its drc. On top run 19 the timing, electrical, clock,
+routing, LVS, equivalence and gate-simulation checks were run (top sign-off
+7): everything passes but setup at SS, which misses by 18.3 ps on 46
+endpoints inside the spine (the lower half station's candidates into the
+centre). Hold is met at every corner, at the top and in flat timing. The
+top's drc is a `tool:` row, with the project's own check of the markers in
+its place.
 
 ## RTL freeze
 
@@ -38,37 +34,40 @@ of 21,006 µm². A later change to the RTL is an ECO.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`,
-with the commits given there. Timing is at SS with 5% derates and 25 ps
+Figures come from the runs named in the table, recorded in `runs/`, built
+with the flow of the commit given. Timing is at SS with 5% derates and 25 ps
 setup uncertainty. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +5.0 ps at SS, hold +0.9 ps at FF (−13.8 ps setup before the swap stage) | sign-off of slice run 10 (SIGNOFF PASS) |
-| Main clock, top after clock tree | met | −1.0 ps setup at SS, hold met; met at FF | top run 14 |
-| Main clock, top after global route | met | after repair: −49.7 ps setup at SS, hold met at FF (−30.5 ps before repair; −257.6 ps in top run 14) | top run 17 |
-| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | −107.5 ps setup at SS (561 endpoints, `u_spine.g_half[0]` candidates into `u_spine.u_centre`), met at TT; −11.3 ps hold at FF (2 endpoints, `g_slice[5]` into the `out_valid[5]` register) | top sign-off 5 (top run 17) |
-| Top routing | no DRC marker | 4 router markers after the ECO's route, shorts of one net at `g_slice[4]`'s west edge (routing and LVS fail on them); sign-off DRC of top run 15: M4.W.3 3,920 and M4.S.2 84 markers, all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes`) | top run 17, top sign-off 5, top sign-off 4 |
-| Static IR drop, top | at most 2.0% | 1.99% (13.9 mV at 490 mW) | top sign-off 5 |
-| Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice run 9, slice run 10 |
-| Top global route | no overflow | no overflow in the first route; 16 detoured nets | top run 17 |
-| Output registers' clock | within 40.7 ps of the mean arrival at every corner | at most 38.4 ps | top sign-off 5 |
-| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% at 59 mW | sign-off of slice run 10 |
-| Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 |
-| SLVT share | at most 28% at each level | slice 16.0%, top 10.9% | slice run 10, top run 17 |
-| Channels between slice rows | at most 12 µm | 8.64 µm | top run 17 |
-| Slice cells (plan) | about 29,000 | 71,994 after synthesis | slice run 6 |
-| Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 |
-| Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload |
-| Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, routed top of top run 17 with the routed slice of slice run 10 |
-| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, routed top of top run 17 with the routed slice of slice run 10 |
-| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, commit 2b12c67 |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 17 |
-| Four-state reset | no control output unknown after reset | 41 of 41 known at both levels | four-state simulation, routed netlists of slice run 10 and top run 17 |
-| Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +5.0 ps at SS, hold +0.9 ps at FF | slice run 10, its sign-off (SIGNOFF PASS) | ad8bf56 |
+| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | setup −18.3 ps at SS (46 endpoints, `u_spine.g_half[0]` candidates into `u_spine.u_centre`), met at TT (+109.7 ps) and FF; hold met, +14.6 ps at FF | top run 19, top sign-off 7 | 5608836 |
+| Main clock, top after global route | met | after repair −49.7 ps setup at SS, hold met | top run 17 | 45996c4 |
+| Flat timing of both levels | met in both modes at SS and FF | func SS −18.3 ps inside the spine, every slice port group met in all eight places (candidates +14.3 ps, sample inputs +52.3 ps at worst); func FF, shift SS and shift FF pass | top run 19 with slice run 10 | 5608836 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top run 18: 8 slew pins over, split in top run 19) | top sign-off 7, slice run 10 | 5608836 |
+| Top routing and LVS | no marker, no short or open | 0 router markers, routing and LVS items pass | top run 19, top sign-off 7 | 5608836 |
+| Top DRC | no violation | M4.W.3 3,634 and M4.S.2 68 markers on 558 of 2,790 windows, no other judged rule; all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top run 18, drc alone | a4620e2 |
+| Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice run 9, slice run 10 | ad8bf56 |
+| Static IR drop, top | at most 2.0% | VDD 1.99%, VSS 1.73% (491 mW) | top sign-off 6 | a4620e2 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% at 59 mW | slice run 10 | ad8bf56 |
+| Output registers' clock | within 40.7 ps of the mean arrival at every corner | at most 30.4 ps | top sign-off 7 | 5608836 |
+| Top global route | no overflow | no overflow in the first route; 16 detoured nets | top run 17 | 45996c4 |
+| Slice outline | at most 21,006.5 µm² | 145.152 x 144.720 µm, 21,006.4 µm² | slice run 10 | ad8bf56 |
+| Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 | |
+| SLVT share | at most 28% at each level | slice 16.0%, top 10.8% | slice run 10, top run 19 | 5608836 |
+| Channels between slice rows | at most 12 µm | 8.64 µm | top run 17 | 45996c4 |
+| Slice cells (plan) | about 29,000 | 71,994 after synthesis, 77,240 routed | slice run 6, slice run 10 | |
+| Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 | |
+| Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload | |
+| Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 18 with slice run 10 | a4620e2 |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 18 with slice run 10 | a4620e2 |
+| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage | |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants | 0bed98d |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 18 | a4620e2 |
+| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 10 and top run 18 | a4620e2 |
+| Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
 
 ## What is closed and what is open
 
@@ -92,10 +91,14 @@ Closed:
 - The slice: built to GDS from a clean checkout (slice run 9) and carried
   through the threshold-voltage swap (slice run 10), whose whole sign-off
   run prints SIGNOFF PASS, with its figures in `runs/signoff.csv`.
-- The top to GDS on that slice through the ECO and the swap (top run 15,
-  whole sign-off in top sign-off 4, and top run 17, sign-off without drc in
-  top sign-off 5): the output registers' clock, static drop, levels,
-  equivalence and gate simulation pass.
+- The top to GDS on that slice (top run 18, sign-off without drc in top
+  sign-off 6; top run 19, timing and layout checks in top sign-off 7):
+  routing, LVS, slew and capacitance, the output registers' clock, static
+  drop, levels, equivalence, gate simulation and hold at every corner pass,
+  and flat timing across both levels meets hold and every slice port
+  budget.
+- The hand-off views (`make handoff`) and the as-built tables
+  (`make as-built`) of the documents.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -125,28 +128,41 @@ Open, each with its figure in `signoff/pending`:
   lands after the previous window's threshold compare, and no correction
   is in flight in that period, because corrections end in the window's
   last period.
-- The top's setup and hold (top sign-off 5, top run 17): −107.5 ps at SS
-  on 561 endpoints, worst on the candidate compare from the lower half
-  station into the centre, where the centre's registers are clocked 37 ps
-  ahead of the half station's (net of reconvergence); −11.3 ps at FF on
-  two endpoints from `g_slice[5]`'s sample outputs. 80 pins are over the slew
-  limit at SS. The ECO repaired to +10.5 ps of setup on its estimate, and
-  routing every net again took it to −190.4 ps extracted (−107.5 ps after
-  the swap): the ECO's full reroute, not the first route, now sets the
-  top's slack. Resistance-aware routing fixed the sample inputs (+23.3 ps
-  on the worst after the first route, +125.2 ps on `in_iq[30]`).
-- The top's routing and LVS (top sign-off 5): the ECO's router left four
-  shorts on one net at `g_slice[4]`'s west edge. The route repair stage
-  routes that net again; its run on top run 17 has not completed.
-- The top's DRC: M4.W.3 (3,920 markers) and M4.S.2 (84). All lie on the
-  SRAM pins inside the slices, whose LEF pins the sign-off stands in at
-  the slice's level and not at the top's; the row is a `tool:` row, and
-  `make drc-black-boxes` stands in for it. Run again with signoff 1.6d,
-  as configured and with the SRAMs' LEFs named under `[[macro]]`, the
-  check gave the same markers on top run 15's GDS. Top run 17's GDS has
-  not been through drc.
-- Flat timing across both levels, with the figures in `signoff/pending`.
+- The top's setup at SS (top sign-off 7, top run 19): −18.3 ps on 46
+  endpoints, all from the lower half station's candidates into the centre's
+  step-size and digit registers. The compare of the two halves' candidates
+  was placed beside the upper half station, 160 µm from the centre's
+  registers, so the lower candidate and the compare's result each cross
+  about half the spine. Clocking the centre 50 ps later and repairing on the
+  extraction took the miss from −107.5 to −20.6 ps (top run 18); a third
+  round with a 40 ps margin reached only −18.3 ps, since its estimate read
+  58.7 ps better than its extraction. The next placement of the top is to
+  hold the compare with the centre's registers, or to give each group of
+  the registers that it selects a copy of the compare (an RTL change after
+  the freeze).
+- The top's DRC: M4.W.3 (3,634 markers) and M4.S.2 (68) on top run 18's
+  GDS, on the 558 of 2,790 windows that the check draws. All lie on the
+  SRAM pins inside the slices, whose LEF pins the sign-off stands in at the
+  slice's level and not at the top's. The row is a `tool:` row, and `make
+  drc-black-boxes` places every marker on an SRAM pin. Run with signoff
+  1.6d on top run 15 as configured and with the SRAMs' LEFs named under
+  `[[macro]]`, the check gave the same two rules both times.
+- The ECO rounds at the top route only the nets that they change, but the
+  router's first pass still walks the whole die, so each round takes about
+  an hour, as long as routing every net. A whole `make signoff` from a clean
+  checkout has not been run; its stages add up to about 11 hours at 8
+  threads (slice 2.8 hours, top 4.6, both sign-offs and the project's
+  scripts about 3.5), against an aim of 5.
 - A recorded (`--record`) sign-off run of the top; the slice's is recorded.
+- Release 1.0 (below).
+
+## Release 1.0
+
+Release 1.0 is the commit on which one `make signoff` from a clean checkout
+and `signoff run --release` at both levels pass, with the README's figures
+compared with those runs. It has not been made: the top is not signed off,
+and its open items are those above and in `signoff/pending`. The tag
+`v1.0` is not set.
 
 ## Test
 
@@ -159,7 +175,11 @@ coverage and mutant checks of both levels, the benches' hierarchical probes
 (`scripts/probe_checks.sh`), the flow of `cfr_slice` through
 global placement with its gate, `signoff run --early` on both levels and the
 floorplan check (with a damaged database that it must reject). It prints
-`N passed, M failed` last.
+`N passed, M failed` last. The checks run in four lanes side by side at
+pinned thread counts, sized from `CORES` (every core under `.ci/run`, 4
+when you run `make check` yourself). A dry run of `.ci/run` from a clean
+clone with an empty HOME took 16 minutes on 8 of the 15 cores, while a
+routing job shared the machine, and ended 14 passed, 0 failed.
 
 ## Build
 
