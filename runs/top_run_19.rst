@@ -101,6 +101,18 @@ Every slice port group meets setup and hold in all eight places; the
 tightest are ``g_slice[1]``'s candidates (+14.3 ps) and the sample inputs of
 row 3 (+52.3 ps).
 
+Project scripts
+---------------
+
+On this run's final netlist with slice run 10's, in the main checkout:
+
+::
+
+   make LEVEL=cfr_top targets   TARGETS PASS (SLVT 10.8%, outline 443.232 x 617.760 um, notch, channels 8.64 um)
+   make netlist-sim             NETLIST LATENCY PASS: round trip 8 cycles in every slice, latency 325 on all 64
+   make LEVEL=cfr_top scan-sim  SCAN PASS (34 chains, 5,124 shift cycles)
+   make four-state              FOUR-STATE PASS (6 slice outputs, 41 top outputs)
+
 Reading
 -------
 

@@ -61,12 +61,12 @@ estimates.
 | Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 | |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload | |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 18 with slice run 10 | a4620e2 |
-| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 18 with slice run 10 | a4620e2 |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 19 with slice run 10 | 5608836 |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 19 with slice run 10 | 5608836 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants | 0bed98d |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 18 | a4620e2 |
-| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 10 and top run 18 | a4620e2 |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 19 | 5608836 |
+| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 10 and top run 19 | 5608836 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
 
 ## What is closed and what is open
@@ -147,6 +147,11 @@ Open, each with its figure in `signoff/pending`:
   drc-black-boxes` places every marker on an SRAM pin. Run with signoff
   1.6d on top run 15 as configured and with the SRAMs' LEFs named under
   `[[macro]]`, the check gave the same two rules both times.
+- The top's ECO in the Makefile runs two rounds, each with the settings of
+  top run 19's round (setup margin 40 ps, long nets over the slew limit
+  split). Top runs 18 and 19 made their three rounds by hand on top run
+  17's routed database, with the margin of 10 ps in the first two, so no
+  build has yet run the Makefile's two rounds from a first route.
 - The ECO rounds at the top route only the nets that they change, but the
   router's first pass still walks the whole die, so each round takes about
   an hour, as long as routing every net. A whole `make signoff` from a clean
@@ -210,7 +215,7 @@ The project's own checks, which `make signoff` also runs:
 | `make script-tests` | each of these on a damaged input, where it must fail |
 
 Once a layout has its flat timing, sign-off and netlist simulation,
-`make as-built TOP_RUN="top run 17" SLICE_RUN="slice run 10"` writes the
+`make as-built TOP_RUN="top run 19" SLICE_RUN="slice run 10"` writes the
 as-built tables in `doc/tables/` (port budgets, buses, IR drop and power,
 loop and latency) from those outputs and the routed DEF.
 
