@@ -8,7 +8,7 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed top of top run 18: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_18.png)
+![Routed top of top run 19: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_19.png)
 
 The design is **not signed off**; the antenna slice is. Slice run 10 passes
 its whole sign-off run (SIGNOFF PASS). The top's latest layout is top run 19,
@@ -146,7 +146,17 @@ Open, each with its figure in `signoff/pending`:
   slice's level and not at the top's. The row is a `tool:` row, and `make
   drc-black-boxes` places every marker on an SRAM pin. Run with signoff
   1.6d on top run 15 as configured and with the SRAMs' LEFs named under
-  `[[macro]]`, the check gave the same two rules both times.
+  `[[macro]]`, the check gave the same two rules both times. Top run 19's
+  GDS has not been through drc.
+- Review row 17 (a period cut by the end of `rst_n`): as built, a period
+  that begins in the last five cycles of `rst_n` also costs antenna 0 of the
+  next period, which then leaves without `out_first`. The specification
+  states this and how to avoid it, but no bench run streams through the
+  release of `rst_n`, so the outcome rests on one simulation outside the
+  benches.
+- The scan shift script's first run on top run 18 failed to link its
+  Verilator build, for a reason not found; the run again passed, as did the
+  first run on top run 19.
 - The top's ECO in the Makefile runs two rounds, each with the settings of
   top run 19's round (setup margin 40 ps, long nets over the slew limit
   split). Top runs 18 and 19 made their three rounds by hand on top run
