@@ -118,9 +118,12 @@ Reading
 
 - The margin did not carry through: the round repaired to +40.4 ps on its
   estimate and its extraction read −18.3 ps, a gap of 58.7 ps, against 32.4
-  ps in top run 18's second round. A larger repair on the estimate moves
-  more cells on the critical paths, and their new wires come out slower
-  than the estimate in proportion. Setup improved by 2.3 ps and its total
-  from −644 to −354 ps.
-- Splitting the three long nets removed the slew misses in the flow's final
-  report.
+  ps in top run 18's second round. The likely reason, not checked path by
+  path, is that a larger repair moves more cells on the critical paths,
+  and their new wires come out slower than their placement estimate. Setup
+  improved by 2.3 ps and its total from −644 to −354 ps.
+- Splitting the three long nets removed the slew misses: electrical passes
+  every item in top sign-off 7.
+- Three ECO attempts on the routed database (top runs 17, 18 and 19) have
+  not closed the paths through the compare. They need the compare placed at
+  the centre, which takes a new placement of the top.
