@@ -192,9 +192,9 @@ global placement with its gate, `signoff run --early` on both levels and the
 floorplan check (with a damaged database that it must reject). It prints
 `N passed, M failed` last. The checks run in four lanes side by side at
 pinned thread counts, sized from `CORES` (every core under `.ci/run`, 4
-when you run `make check` yourself). A dry run of `.ci/run` from a clean
-clone with an empty HOME took 16 minutes on 8 of the 15 cores, while a
-routing job shared the machine, and ended 14 passed, 0 failed.
+when you run `make check` yourself). A dry run of `.ci/run` on commit
+957805b, from a clean clone with an empty HOME on all 15 cores, took 10
+minutes (614 s in the checks) and ended 14 passed, 0 failed.
 
 ## Build
 
