@@ -45,6 +45,13 @@ set timing_driven_placement 1
 # from the first pass's places, or without timing weights, made it diverge further (top run 14's
 # trials).
 set window_placement_args {-timing_driven -timing_driven_net_reweight_overflow {64}}
+# The centre's candidate compare selects about 550 of its registers. In top runs 17 to 19 the placer
+# put it beside the upper half station (y 443 um), about 100 um above the centre's window and 160 um
+# from its registers, so every path from the lower half station ran up past the centre and back:
+# 817 ps in an 813.8 ps period, the top's worst setup path in all three runs. The centre's own logic
+# is held in its window: its cells more than cone_reach um above or below the window are set inside it.
+set cone_windows {u_spine.u_centre.}
+set cone_reach 40.0
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
 set detail_max_displacement {150 150}
 

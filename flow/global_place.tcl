@@ -107,6 +107,107 @@ if {$windows ne "NULL"} {
     }
 }
 
+# Pull a station's logic into its window, where the level names the station
+# The placer puts logic between two far stations where the wire is shortest for it alone, which for a
+# compare feeding many registers in a window can be far outside the window: every path through it
+# then runs out and back. The combinational cells that drive only the station's flops, directly or
+# through each other, and stand far above or below its window are set inside its edge; detailed
+# placement legalizes them there.
+proc hold_cone_in_window {prefix x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set flops [dict create]
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            dict set flops [$inst getName] 1
+        }
+    }
+    # Combinational fan-in of the flops, up to flops, blocks and ports
+    set cone [dict create]
+    set front [dict keys $flops]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach name $front {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set inst [$driver getInst]
+                    set master [$inst getMaster]
+                    if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]
+                        || [dict exists $cone [$inst getName]] || [dict exists $flops [$inst getName]]} {
+                        continue
+                    }
+                    dict set cone [$inst getName] $inst
+                    lappend next [$inst getName]
+                }
+            }
+        }
+        set front $next
+    }
+    # Keep only the cells whose every load lies in the cone or is one of the flops
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name inst} $cone {
+            set own 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    set own 0
+                }
+                foreach load [$net getITerms] {
+                    set load_name [[$load getInst] getName]
+                    if {[$load isInputSignal] && ![dict exists $cone $load_name] && ![dict exists $flops $load_name]} {
+                        set own 0
+                    }
+                }
+            }
+            if {!$own} {
+                dict unset cone $name
+                set changed 1
+            }
+        }
+    }
+    # Set those more than the reach above or below the window a row inside its edge. Nearer cells,
+    # and the spread across the spine and its channels, are the placer's: the centre's logic does
+    # not fit in its window.
+    set edge [expr {round($::row_height * $dbu)}]
+    set reach [expr {round($::cone_reach * $dbu)}]
+    set bottom [expr {round($y0 * $dbu)}]
+    set top [expr {round($y1 * $dbu)}]
+    set moved 0
+    set distance 0.0
+    dict for {name inst} $cone {
+        lassign [$inst getLocation] x y
+        if {$y < $bottom - $reach} {
+            set new_y [expr {$bottom + $edge}]
+        } elseif {$y > $top + $reach} {
+            set new_y [expr {$top - $edge - [[$inst getMaster] getHeight]}]
+        } else {
+            continue
+        }
+        $inst setLocation $x $new_y
+        incr moved
+        set distance [expr {$distance + double(abs($new_y - $y)) / $dbu}]
+    }
+    puts [format "Placement: %d of the %d cells that drive only %s moved into its window, %.0f um in all" \
+        $moved [dict size $cone] $prefix $distance]
+}
+
+if {$windows ne "NULL" && [info exists cone_windows]} {
+    foreach window [$windows getValue] {
+        if {[lindex $window 0] in $cone_windows} {
+            hold_cone_in_window {*}$window
+        }
+    }
+}
+
 # Set the level's own cells before the chains are stitched by location
 if {[llength [info procs place_level_cells]] > 0} {
     place_level_cells
