@@ -66,8 +66,8 @@ as well. Setup is met at TT (+109.7 ps) and FF, hold at every corner
 the run's own build folder held no synthesis netlist; they passed on top
 run 18, whose netlist this round changes only by ECO cells. The ir check ran
 without the power group, so its drop (0.65%) is not comparable with top
-sign-off 6's and is not quoted elsewhere. Lock, bench, coverage, mutants,
-drc and the other groups were not run on this layout.
+sign-off 6's and is not quoted elsewhere. Lock, bench, coverage, mutants
+and the other groups were not run on this layout.
 
 The routing, LVS, electrical, equivalence and gate-simulation groups were
 run again in the main checkout on this layout with the pending rows of this
@@ -83,6 +83,28 @@ commit (``--out /var/cache/so-t19b``):
 
 The routing check's items passed in the first run above; in the second its
 rules tile was killed for memory and did not run.
+
+DRC
+---
+
+``signoff run signoff/cfr_top.toml --only drc -j 6 --out /var/cache/so-t19-drc``
+on this run's GDS (70 minutes, beside a top placement run), then
+``make drc-black-boxes DRC_VIOLATIONS=/var/cache/so-t19-drc/drc/violations.txt``:
+
+::
+
+   OPEN  drc  3 of 5 items passed, 4195 s
+              fail rule/M4.S.2: 68 of 'Min. horizontal spacing between M4 : 40nm'; stock blocks have none
+              fail rule/M4.W.3: 3634 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+              note: the deck ran on 558 of the die's 2790 windows; --seed draws others
+              note: 300415 markers lie in 18 rules that stock blocks break too, and are not judged
+   8 slices, 8 SRAMs in each, 8656 SRAM pin shapes on M4
+   markers: M4.S.2 68, M4.W.3 3634
+   DRC BLACK BOXES PASS: all 3702 markers lie within 0.1 um of an SRAM pin
+
+The same two rules and counts as on top run 18, every marker on an SRAM pin
+inside a slice, so the ``tool:`` row stands. The other 2,232 windows were
+not drawn.
 
 Flat timing
 -----------
