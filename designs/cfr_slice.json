@@ -45,7 +45,8 @@
       "+test=tag_wrap",
       "+test=kmiss",
       "+test=rerank",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_stream"
     ]
   },
   "spec": "doc/plan.rst",

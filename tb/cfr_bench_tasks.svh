@@ -69,6 +69,32 @@
         return {i, q};
     endfunction
 
+    // periods cut by the release of rst_n
+    int period_start [HISTORY];
+    int last_first = -1000000;
+    localparam int RELEASE_CYCLES = 20;
+    int release_samples = 0;
+
+    function automatic void note_first(bit first);
+        if (first)
+            last_first = cycle;
+        period_start[cycle % HISTORY] = last_first;
+    endfunction
+
+    // A period whose in_first comes in the last five cycles before the release
+    // is not taken, and neither is antenna 0 of the period after it.
+    function automatic bit cut_by_release(int source, int released);
+        int start;
+        int previous;
+        start = period_start[source % HISTORY];
+        if (start >= released - 5 && start < released)
+            return 1'b1;
+        if (source != start || source == 0)
+            return 1'b0;
+        previous = period_start[(source - 1) % HISTORY];
+        return previous >= released - 5 && previous < released;
+    endfunction
+
     // A sample of the first two cycles after a release may be dropped,
     // because the reset synchronizers hold the pipeline until their second edge.
     // One that does come out must be exact. With scan_mode high the slack is 0.
@@ -77,9 +103,11 @@
         bit quiet;
         bit lenient;
         source = cycle - LATENCY;
-        quiet = source < 0 || last_low >= source;
+        quiet = source < 0 || last_low >= source || cut_by_release(source, last_low + 1);
         lenient = source - last_low <= release_slack;
         compare_generated(source, quiet, lenient);
+        if (source > last_low && source - last_low <= RELEASE_CYCLES)
+            release_samples += $countones(out_valid);
     endfunction
 
     // playback of a case
@@ -377,6 +405,33 @@
                 sweep_one(mode, offset);
     endtask
 
+    // Release rst_n at each offset of the sample grid while the stream runs on
+    // through the reset, from an in_first five cycles before the release to
+    // one four cycles after it. Each reset has the minimum length.
+    task automatic stream_releases();
+        int first;
+        int released;
+        generate_on = 1'b1;
+        until_cycle(1);
+        for (int shift = -5; shift <= 4; shift++) begin
+            first = generate_from + 10 * ((cycle - generate_from) / 10 + 8);
+            released = first - shift;
+            rst_from = released - RESET_CYCLES;
+            rst_to = released;
+            release_samples = 0;
+            until_cycle(released + LATENCY + RELEASE_CYCLES + 1);
+            $display("stream: in_first in cycle %0d, rst_n released in cycle %0d (offset %0d), %0d samples of the %0d cycles from the release came out, %0d mismatches so far",
+                     first, released, shift, release_samples, RELEASE_CYCLES, errors);
+        end
+    endtask
+
+    task automatic run_stream();
+        playback = 1'b0;
+        generate_from = 0;
+        stream_releases();
+        end_sweep();
+    endtask
+
     task automatic end_sweep();
         clean_reset();
         until_cycle(cycle + LATENCY + 20);
@@ -398,7 +453,7 @@
         cases = "tests/cases";
         void'($value$plusargs("cases=%s", cases));
         folder = {cases, "/", LEVEL_FOLDER, "/", test};
-        playback = test != "reset_sweep";
+        playback = test != "reset_sweep" && test != "reset_stream";
         half_ps = int'(period_ns * 500.0);
         void'($urandom(seed));
 
@@ -420,6 +475,8 @@
 
         if (playback)
             run_case();
+        else if (test == "reset_stream")
+            run_stream();
         else
             run_sweep();
         report();

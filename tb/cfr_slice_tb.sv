@@ -105,6 +105,7 @@ module cfr_slice_tb;
             live_held = slot_bank;
             slot_sync = {slot_bank, 1'b1};
         end
+        note_first(in_first);
         history[cycle % HISTORY] = {in_valid, in_first, in_iq};
         drive_feedthrough();
     endfunction

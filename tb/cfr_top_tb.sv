@@ -40,6 +40,7 @@ module cfr_top_tb;
             end
         end
         in_slot = cycle == slot_at;
+        note_first(in_first[0]);
         history[cycle % HISTORY] = {in_first, in_valid, in_iq};
     endfunction
 
@@ -307,7 +308,8 @@ module cfr_top_tb;
         ring.hops = 9;
         sweep_modes();
 
-        // Bypass the synchronizers once
+        // Run the stream through the release of rst_n, then bypass the synchronizers once
+        stream_releases();
         bypassed_reset();
         end_sweep();
     endtask
