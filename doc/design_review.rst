@@ -144,7 +144,7 @@ or the first full pass (the routed database with extracted parasitics).
      - ``rst_n`` rises before edge r and a period starts at r + 1. A slice whose synchronizer releases at r + 2 misses ``in_first``, and with its counters cleared it cannot tell which antenna the samples of cycles r + 3 to r + 8 belong to, yet the text requires them to be taken.
      - Minor
      - A slice takes a period only from its ``in_first``, which it registers without reset, so a period that begins as ``rst_n`` rises or later keeps its phase. A period that begins in the last five cycles of the reset is ignored, and with it antenna 0 of the next period (*Clocks and resets*).
-     - No bench run. The benches restart the stream in the first cycle after the release (reset sweep) or 16 cycles later (``+test=reset_clk``). A simulation of the slice RTL outside the benches, with the stream running through the release at each of the ten grid offsets, shows the stated outcome.
+     - Slice ``+test=reset_stream`` and the end of top ``+test=reset_sweep``. The stream keeps its grid through ten resets of the minimum length, released at every offset of the grid from an ``in_first`` five cycles before the release to one four cycles after it, and every output is compared in every cycle with the sample that entered L cycles earlier. A period that begins in the last five cycles of the reset must leave nothing and antenna 0 of the next period must leave without ``out_valid`` and ``out_first``. Every other period leaves whole, apart from samples of the first two cycles after the release. Seen to fail on a slice whose phase counter runs on through the reset.
      - trial netlist
    * - 18
      - Back-to-back packets across the end of ``ring_rst_n``
@@ -218,14 +218,14 @@ proposed. Rows 17, 20 and 21 were added. Row 14 needs no change in the design.
 With the output registers of row 25, the sample outputs of top run 17 meet the
 370 ps output delay at SS by 39.2 ps at the worst port (top sign-off 5).
 
-Row 17 is still not settled in full. As built, a period that begins in the
-last five cycles of ``rst_n`` costs antenna 0 of the next period as well, so
-that period leaves without ``out_first``. The specification states this as
-the outcome and tells you how to avoid it, but no bench run drives a stream
-through the release, so the outcome rests on one simulation outside the
-benches. The tests of rows 13 and 21 cover their fixes only as a side effect
-of runs written for other rows, and no run was seen to fail on a lane that
-never retires or on a stream off its grid.
+As built, a period that begins in the last five cycles of ``rst_n`` costs
+antenna 0 of the next period as well, so that period leaves without
+``out_first``. The specification states this as the outcome of row 17 and
+tells you how to avoid it. The slice run ``reset_stream`` and the top's
+``reset_sweep`` drive the stream through the release at all ten offsets of
+the grid and check that outcome. The tests of rows 13 and 21 cover their
+fixes only as a side effect of runs written for other rows, and no run was
+seen to fail on a lane that never retires or on a stream off its grid.
 
 Other cases worked through the specification hold. The loop takes 8 cycles
 from the candidate register to the beam register in every slice, as the

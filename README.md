@@ -148,12 +148,6 @@ Open, each with its figure in `signoff/pending`:
   1.6d on top run 15 as configured and with the SRAMs' LEFs named under
   `[[macro]]`, the check gave the same two rules both times. Top run 19's
   GDS has not been through drc.
-- Review row 17 (a period cut by the end of `rst_n`): as built, a period
-  that begins in the last five cycles of `rst_n` also costs antenna 0 of the
-  next period, which then leaves without `out_first`. The specification
-  states this and how to avoid it, but no bench run streams through the
-  release of `rst_n`, so the outcome rests on one simulation outside the
-  benches.
 - The scan shift script's first run on top run 18 failed to link its
   Verilator build, for a reason not found; the run again passed, as did the
   first run on top run 19.
