@@ -167,3 +167,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_en low gives the functional netlist"
+
+# Planted faults
+[[fault]]
+patch = "tests/cases/faults/phase_count_no_reset.patch"
+fails = "bench"

@@ -103,3 +103,10 @@ these commits are followed by a slot with no candidate.
 - top/lane_reuse: Zero background. Large peaks in every window at offsets that meet the lane rule exactly (gaps of 24 periods take the lane, 23 do not), with a refused winner beside a smaller peak in another slice, then a slot with a peak in every window.
 - top/slot_edge: Zero background. Peaks in the first two and last two windows of three slots at the offsets where the slot rule changes (window 1 offsets 3 and 4, window 14 offsets 4 and 5), with peaks in other slices in the refused windows. Then slots in which one slice at a time holds eight samples of equal s >> 16, so that the picking order alone decides the winner (pairs with equal s and pairs whose later sample is larger).
 - top/low_threshold: Zero background, a threshold of 19 (binary 10011) and weights near full scale. Every slice in turn has 8 winners below 128 at offset 0, where the normalizing shift is 9 to 11 and the low bits of A r1 reach h. Each winner is chosen so that h one unit larger (half of them) or one unit smaller (the other half) would change a beam coefficient. Kernel taps 20 to 23 are zero, so the windows between winners stay below the threshold.
+
+## Planted faults
+
+`faults/` holds patches that the sign-off's `faults` check plants in a copy of the
+project, each named under `[[fault]]` in a level's configuration with the check that must
+fail on it. `phase_count_no_reset.patch` lets the slice's phase counter run on through
+`rst_n`, which the slice run `reset_stream` catches (slice sign-off `faults`, 80 s).
