@@ -447,6 +447,17 @@ the routed database the ECO moves each clock leaf buffer whose output
 registers come more than 55, then 45, then 40 ps after the mean one level up
 the tree.
 
+Global placement keeps each station's registers in a window of the spine
+(30% of a slice's height for a row station, 60% for a half station and
+70% for the centre). The centre's logic does not fit in its window, and the
+placer put its candidate compare, which selects about 550 registers, beside
+the upper half station about 100 µm above the window (top runs 17 to 19).
+Every path from the lower half station then ran up past the centre's
+registers and back. Once the stations' registers are held, the cells that
+drive only the centre's registers and stand more than 40 µm above or below
+its window are therefore moved inside its edge before legalization (443
+cells in top run 20).
+
 The centre's registers are clocked later than the rest of the spine. The
 half stations' candidates reach the centre's step-size and digit registers
 through the compare and the select of about 550 registers, the longest

@@ -379,6 +379,15 @@ them exist.
      -
      - not run
      -
+   * - top run 20
+     - top
+     - a new placement with the centre's logic held in its window, then the Makefile's two ECO rounds from the first route (route repair and GDS not finished when recorded)
+     - −85.6 (centre's paths +30.7 after round 1)
+     - −4,711
+     - +9.3 (FF)
+     - 0
+     - 4 router markers (shorts at ``g_slice[5]``)
+     - 31,922 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

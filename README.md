@@ -22,7 +22,10 @@ routing, LVS, equivalence and gate-simulation checks were run (top sign-off
 endpoints inside the spine (the lower half station's candidates into the
 centre). Hold is met at every corner, at the top and in flat timing. The
 top's drc is a `tool:` row, with the project's own check of the markers in
-its place.
+its place. Top run 20, a new placement that holds the centre's logic in its
+window, takes those paths to about +30 ps, but its two ECO rounds leave a
+row station's select net unbuffered (−85.6 ps), so top run 19 stays the
+top's best layout.
 
 ## RTL freeze
 
@@ -47,7 +50,7 @@ estimates.
 | Flat timing of both levels | met in both modes at SS and FF | func SS −18.3 ps inside the spine, every slice port group met in all eight places (candidates +14.3 ps, sample inputs +52.3 ps at worst); func FF, shift SS and shift FF pass | top run 19 with slice run 10 | 5608836 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top run 18: 8 slew pins over, split in top run 19) | top sign-off 7, slice run 10 | 5608836 |
 | Top routing and LVS | no marker, no short or open | 0 router markers, routing and LVS items pass | top run 19, top sign-off 7 | 5608836 |
-| Top DRC | no violation | M4.W.3 3,634 and M4.S.2 68 markers on 558 of 2,790 windows, no other judged rule; all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top run 18, drc alone | a4620e2 |
+| Top DRC | no violation | M4.W.3 3,634 and M4.S.2 68 markers on 558 of 2,790 windows, no other judged rule; all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top runs 18 and 19, drc alone | 5608836 |
 | Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice run 9, slice run 10 | ad8bf56 |
 | Static IR drop, top | at most 2.0% | VDD 1.99%, VSS 1.73% (491 mW) | top sign-off 6 | a4620e2 |
 | Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% at 59 mW | slice run 10 | ad8bf56 |
@@ -78,7 +81,9 @@ Closed:
   `doc/`, and the bit-exact model in `model/`, which writes every bench
   vector.
 - The RTL of both levels at full size and frozen, benches whose runs all
-  pass, hierarchical bench probes, mutants and coverage in CI.
+  pass, hierarchical bench probes, mutants and coverage in CI, and a
+  planted fault (the slice's phase counter running on through `rst_n`)
+  that the slice's sign-off `faults` check sees the bench catch.
 - Constraints by level and mode, with the one rebudget of the sample ports
   (660 ps in, 650 ps out, hold 40 ps in), recorded in the specification and
   in `signoff/cfr_slice.toml`.
@@ -136,32 +141,42 @@ Open, each with its figure in `signoff/pending`:
   about half the spine. Clocking the centre 50 ps later and repairing on the
   extraction took the miss from −107.5 to −20.6 ps (top run 18); a third
   round with a 40 ps margin reached only −18.3 ps, since its estimate read
-  58.7 ps better than its extraction. The next placement of the top is to
-  hold the compare with the centre's registers, or to give each group of
-  the registers that it selects a copy of the compare (an RTL change after
-  the freeze).
-- The top's DRC: M4.W.3 (3,634 markers) and M4.S.2 (68) on top run 18's
-  GDS, on the 558 of 2,790 windows that the check draws. All lie on the
+  58.7 ps better than its extraction. Top run 20 holds the centre's logic
+  in its window at global placement (commit 2745375), and its paths into
+  the centre then keep about +30 ps on the extraction. That run misses by
+  −85.6 ps elsewhere: the ECO's repair left 150 of row station 0's select
+  loads on one BUFx24, timed on the placement estimate, and the extraction
+  shows a slew of 396 ps at the far loads. The next step is a fanout limit
+  on the stations' select nets, built at placement, and a new run.
+- Top run 20's route left four shorts on M6 where two nets end on
+  `g_slice[5]`'s west edge beside its M6 supply pins; the M7 blockage along
+  the slices' pin edges does not cover M6, and the second ECO round routed
+  both nets again into the same shorts.
+- The top's DRC: M4.W.3 (3,634 markers) and M4.S.2 (68) on the GDS of top
+  runs 18 and 19 alike, on the 558 of 2,790 windows that the check draws. All lie on the
   SRAM pins inside the slices, whose LEF pins the sign-off stands in at the
   slice's level and not at the top's. The row is a `tool:` row, and `make
   drc-black-boxes` places every marker on an SRAM pin. Run with signoff
   1.6d on top run 15 as configured and with the SRAMs' LEFs named under
-  `[[macro]]`, the check gave the same two rules both times. Top run 19's
-  GDS has not been through drc.
+  `[[macro]]`, the check gave the same two rules both times, and again on
+  top run 19 as configured.
 - The scan shift script's first run on top run 18 failed to link its
   Verilator build, for a reason not found; the run again passed, as did the
   first run on top run 19.
 - The top's ECO in the Makefile runs two rounds, each with the settings of
   top run 19's round (setup margin 40 ps, long nets over the slew limit
-  split). Top runs 18 and 19 made their three rounds by hand on top run
-  17's routed database, with the margin of 10 ps in the first two, so no
-  build has yet run the Makefile's two rounds from a first route.
+  split). Top run 20 is the first build to run them from a first route: the
+  estimate and the extraction stayed 126 to 132 ps apart in both rounds
+  (+40.2 against −92.1 ps, then +40.3 against −85.6 ps), so the rounds did
+  not converge on that layout.
 - The ECO rounds at the top route only the nets that they change, but the
   router's first pass still walks the whole die, so each round takes about
   an hour, as long as routing every net. A whole `make signoff` from a clean
   checkout has not been run; its stages add up to about 11 hours at 8
   threads (slice 2.8 hours, top 4.6, both sign-offs and the project's
-  scripts about 3.5), against an aim of 5.
+  scripts about 3.5), against an aim of 5. In top run 20 the global route
+  stage alone took 75 minutes (13 in top run 17), and the two ECO rounds
+  84 and 53 minutes.
 - A recorded (`--record`) sign-off run of the top; the slice's is recorded.
 - Release 1.0 (below).
 
@@ -188,7 +203,9 @@ floorplan check (with a damaged database that it must reject). It prints
 pinned thread counts, sized from `CORES` (every core under `.ci/run`, 4
 when you run `make check` yourself). A dry run of `.ci/run` on commit
 957805b, from a clean clone with an empty HOME on all 15 cores, took 10
-minutes (614 s in the checks) and ended 14 passed, 0 failed.
+minutes (614 s in the checks) and ended 14 passed, 0 failed. On commit
+9559231, `make check` with `CORES=6` from a clean clone with an empty HOME,
+beside a top build on 8 cores, took 890 s and ended 14 passed, 0 failed.
 
 ## Build
 
