@@ -117,15 +117,26 @@ extraction with slews and loads:
    _28439_ (AO21x2)                         1305.8
    candidate[95] D                          1312.1   slack -85.6
 
-The row station's select drives the muxes of its 215 candidate bits, and
-the ECO's repair left 150 of them on one BUFx24 with a long wire. The
-repair times a changed net on the placement estimate, and on that estimate
-the path met the 40 ps margin. The extraction of the routed net gives a
-slew of 396 ps at the far loads, over the 320 ps limit. The split of nets over the slew limit halves a net's length but does
-not divide its loads. The fix is a fanout limit on the stations' select
-nets (a buffer tree of a few tens of loads a branch), built at placement so
-that the tree is routed with the first detailed route, and in the ECO for
-nets that the extraction finds over the slew limit with many loads.
+The row station's select drives the muxes of its 215 candidate bits. The
+placement's repair left 150 of them on one BUFx24 (``place6997``, net
+``net6997``, one of 41 signal nets of more than 32 loads at placement), and
+the ECO rounds put two more BUFx24 in front of it along the wire
+(``wire11714``, ``wire13427``) without dividing the loads. The repair times
+a changed net on the placement estimate, and on that estimate the path met
+the 40 ps margin. The extraction of the routed net gives a slew of 396 ps
+at the far loads, over the 320 ps limit. The split of nets over the slew
+limit halves a net's length but does not divide its loads.
+
+The fix is a fanout limit on the stations' select nets (a buffer tree of a
+few tens of loads a branch), built at placement so that the tree is routed
+with the first detailed route, and in the ECO for nets that the extraction
+finds over the slew limit with many loads. A first probe, the placement
+stage again on this run's global placement with ``set_max_fanout 32``
+ahead of its ``repair_design``, split 40 nets (656 buffers in 270 nets in
+all, against 585 in 231) and read −39.7 ps (TNS −3,293.5) on placement
+parasitics against −21.8 ps (TNS −623.4) without the limit. It was not
+carried to global route, so it decides nothing yet, and the flow does not
+contain it.
 
 Result
 ------

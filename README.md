@@ -144,9 +144,10 @@ Open, each with its figure in `signoff/pending`:
   58.7 ps better than its extraction. Top run 20 holds the centre's logic
   in its window at global placement (commit 2745375), and its paths into
   the centre then keep about +30 ps on the extraction. That run misses by
-  −85.6 ps elsewhere: the ECO's repair left 150 of row station 0's select
-  loads on one BUFx24, timed on the placement estimate, and the extraction
-  shows a slew of 396 ps at the far loads. The next step is a fanout limit
+  −85.6 ps elsewhere: placement left 150 of row station 0's select loads
+  on one BUFx24, the ECO's repair timed that net on the placement estimate
+  and added buffers only along its length, and the extraction shows a slew
+  of 396 ps at the far loads. The next step is a fanout limit
   on the stations' select nets, built at placement, and a new run.
 - Top run 20's route left four shorts on M6 where two nets end on
   `g_slice[5]`'s west edge beside its M6 supply pins; the M7 blockage along
