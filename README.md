@@ -23,9 +23,9 @@ endpoints inside the spine (the lower half station's candidates into the
 centre). Hold is met at every corner, at the top and in flat timing. The
 top's drc is a `tool:` row, with the project's own check of the markers in
 its place. Top run 20, a new placement that holds the centre's logic in its
-window, takes those paths to about +30 ps, but its two ECO rounds leave a
-row station's select net unbuffered (−85.6 ps), so top run 19 stays the
-top's best layout.
+window, takes those paths to about +30 ps, but a row station's select net
+keeps 150 loads on one buffer through both ECO rounds (−85.6 ps), so top
+run 19 stays the top's best layout.
 
 ## RTL freeze
 
