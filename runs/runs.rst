@@ -381,12 +381,12 @@ them exist.
      -
    * - top run 20
      - top
-     - a new placement with the centre's logic held in its window, then the Makefile's two ECO rounds from the first route (route repair and GDS not finished when recorded)
+     - a new placement with the centre's logic held in its window, then the Makefile's two ECO rounds from the first route (the route repair's first pass left 51 markers; final and GDS not run)
      - −85.6 (centre's paths +30.7 after round 1)
      - −4,711
      - +9.3 (FF)
      - 0
-     - 4 router markers (shorts at ``g_slice[5]``)
+     - 4 router markers after the ECO (shorts at ``g_slice[5]``), 51 after the route repair's first pass
      - 31,922 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2

@@ -146,6 +146,8 @@ The move of the centre's logic works: the paths into ``centre_mu`` and
 about +30 ps after the first round. The run as a whole is worse than top
 run 19 (−85.6 against −18.3 ps), on the row station's select net and on
 the two shorts at ``g_slice[5]``, so top run 19 stays the top's best
-layout. The route repair, final and GDS stages were still running when
-this record was written, and no sign-off, flat timing or project script
-ran on this run.
+layout. The route repair, which takes up and routes again the wires of
+the two shorted nets, ended its first pass over the die after 21 minutes
+with 51 markers and was still in its second pass 14 minutes later, when
+this record was written. The final and GDS stages did not run, so the run
+has no picture, and no sign-off, flat timing or project script ran on it.
