@@ -119,7 +119,7 @@ $(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb $(COMMON) $(call hashed,flow/glo
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,4_global_place)
 
 # Repair, legalization and the timing report at SS
-$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(COMMON) $(call hashed,flow/place.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)_place.tcl) $(SDC_DEPENDS))
+$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(COMMON) $(call hashed,flow/place.tcl flow/split.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)_place.tcl) $(SDC_DEPENDS))
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
 
 # Clock tree, with setup and hold repaired on the propagated clocks

@@ -52,6 +52,11 @@ set window_placement_args {-timing_driven -timing_driven_net_reweight_overflow {
 # is held in its window: its cells more than cone_reach um above or below the window are set inside it.
 set cone_windows {u_spine.u_centre.}
 set cone_reach 40.0
+# Nets of more than split_max_loads loads are split into groups of neighbouring loads, each with a
+# buffer of its own, before the repair (flow/split.tcl). In top run 20 row station 0's select kept
+# 150 loads on one buffer to the end (-85.6 ps at SS after the ECO).
+set split_max_loads 32
+set split_buffer_cell BUFx8_ASAP7_75t_R
 # Repair buffers on long top nets can land over a slice, up to half its width (in um) from the nearest row.
 set detail_max_displacement {150 150}
 
@@ -92,10 +97,10 @@ set port_early_limit_ps 20.0
 # the spine and the edge strips on M2 and M3 (about 1 ns of wire). M8 is the guard layer: in the
 # router's range, with no capacity, so that the nets cross the slices on M7 and M8 stays for power.
 set grt_guard_layer M8
-# M7 is blocked 0.35 um either side of each slice's pin edge (flow/cfr_top_route.tcl).
+# Layers blocked along each slice's pin edges, with the blockage's width in um, centred on the edge
+# (flow/cfr_top_route.tcl): M7 0.35 um either side, M6 0.7 um.
 set route_script $::env(FLOW_DIR)/cfr_top_route.tcl
-set edge_blockage_layer M7
-set edge_blockage_width 0.7
+set edge_blockages {M6 1.4 M7 0.7}
 # Nets that global routing sends more than 1.5 times their pins' span plus 30 um are routed again.
 set detour_ratio 1.5
 set detour_extra_um 30.0

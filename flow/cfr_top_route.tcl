@@ -4,6 +4,10 @@
 # just inside the slice outline, and dropped its via to M6 inside the slice, onto the end of a
 # slice's M6 supply strap: 6 and 8 shorts that it did not remove. A blockage on M7 along each pin
 # edge keeps those vias outside the slice.
+#
+# In top run 20 the ECO's route took two top nets that pass g_slice[5]'s west edge 0.5 um into the
+# slice on M6, over the ends of its M6 supply pins: four shorts that both ECO rounds kept. The slices
+# have no signal pin on M6, so M6 is blocked along the pin edges too, wider, to cover that reach.
 
 # The vertical edges of a hardened block that hold signal pins
 # Each slice has pins on both edges. With a blockage only on the edge that holds most of them, the
@@ -27,10 +31,10 @@ proc pin_edges {inst} {
     return [lsort -integer -unique $edges]
 }
 
-# The strips of the blockage along one block's pin edges, in database units
-proc edge_strips {inst} {
+# The strips of one layer's blockage along one block's pin edges, in database units
+proc edge_strips {inst width} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set half [expr {int(round($::edge_blockage_width / 2.0 * $dbu))}]
+    set half [expr {int(round($width / 2.0 * $dbu))}]
     set box [$inst getBBox]
     set strips {}
     foreach edge [pin_edges $inst] {
@@ -39,12 +43,10 @@ proc edge_strips {inst} {
     return $strips
 }
 
-# The blockages of the pin edges that the block holds, by strip
-proc edge_blockages_made {} {
-    set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $::edge_blockage_layer]
+# The blockages on one layer that the block holds, by strip
+proc edge_blockages_made {layer} {
     set made [dict create]
-    foreach obstruction [$block getObstructions] {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
         set box [$obstruction getBBox]
         if {[$box getTechLayer] eq $layer} {
             dict set made [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
@@ -55,39 +57,46 @@ proc edge_blockages_made {} {
 
 # Take the blockages off the final database: they guide the router and are no metal
 proc remove_slice_edge_blockages {} {
-    set made [edge_blockages_made]
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach strip [edge_strips $inst] {
-            if {[dict exists $made $strip]} {
-                odb::dbObstruction_destroy [dict get $made $strip]
-                incr count
+    dict for {name width} $::edge_blockages {
+        set made [edge_blockages_made [[ord::get_db_tech] findLayer $name]]
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach strip [edge_strips $inst $width] {
+                if {[dict exists $made $strip]} {
+                    odb::dbObstruction_destroy [dict get $made $strip]
+                    incr count
+                }
             }
         }
+        puts "Routing: $count $name blockages taken off the final database"
     }
-    puts "Routing: $count $::edge_blockage_layer blockages taken off the final database"
 }
 
 proc slice_edge_blockages {} {
     set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $::edge_blockage_layer]
-    set made [edge_blockages_made]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    dict for {name width} $::edge_blockages {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL"} {
+            error "Routing: edge blockage layer $name not found"
         }
-        foreach strip [edge_strips $inst] {
-            if {![dict exists $made $strip]} {
-                odb::dbObstruction_create $block $layer {*}$strip
-                incr count
+        set made [edge_blockages_made $layer]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach strip [edge_strips $inst $width] {
+                if {![dict exists $made $strip]} {
+                    odb::dbObstruction_create $block $layer {*}$strip
+                    incr count
+                }
             }
         }
+        puts "Routing: $count new $name blockages along the slices' pin edges"
     }
-    puts "Routing: $count new $::edge_blockage_layer blockages along the slices' pin edges"
 }
 
 # Manhattan span of a net's pins, in database units

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/split.tcl
 if {[info exists place_script]} {
     source $place_script
 }
@@ -11,6 +12,11 @@ read_constraints
 free_test_inputs
 set_dont_use $repair_dont_use_cells
 estimate_parasitics -placement
+
+# A level can cap the loads of a net, so that wide selects become a buffer per group of loads
+if {[info exists split_max_loads]} {
+    split_wide_nets $split_max_loads $split_buffer_cell
+}
 
 # Repair slew, capacitance and fanout
 repair_design -verbose
