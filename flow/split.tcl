@@ -1,5 +1,3 @@
-# Placement: wide nets split into groups of neighbouring loads
-
 # Wide nets split by place
 # A compare in the row stations selects each of about 150 candidate registers through its own mux.
 # In top run 20 placement gave that select one BUFx24 for all 150 loads over 35 um of the spine; on
@@ -32,12 +30,6 @@ proc split_groups {loads max_loads} {
 proc split_wide_nets {max_loads buffer_cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set site [expr {round($::site_width * $dbu)}]
-    set row [expr {round($::row_height * $dbu)}]
-    set master [[ord::get_db] findMaster $buffer_cell]
-    if {$master eq "NULL"} {
-        error "Placement: buffer $buffer_cell not found"
-    }
     set wide {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
@@ -60,18 +52,19 @@ proc split_wide_nets {max_loads buffer_cell} {
                 incr drivers
             } elseif {[$iterm isInputSignal]} {
                 lassign [$inst getLocation] x y
-                lappend loads [list $iterm $x $y]
+                lappend loads [list [$iterm getName] $x $y]
             }
         }
         if {$standard && $drivers == 1 && [llength $loads] > $max_loads} {
-            lappend wide [list $net $loads]
+            lappend wide [list [$net getName] $loads]
         }
     }
+    # The resizer's buffer insertion keeps the timer's parasitics in step
     set buffers 0
     foreach item $wide {
-        lassign $item net loads
-        set name [$net getName]
-        foreach group [split_groups $loads $max_loads] {
+        lassign $item name loads
+        set groups [split_groups $loads $max_loads]
+        foreach group $groups {
             set sx 0
             set sy 0
             foreach load $group {
@@ -79,28 +72,14 @@ proc split_wide_nets {max_loads buffer_cell} {
                 set sy [expr {$sy + [lindex $load 2]}]
             }
             set n [llength $group]
-            set x [expr {round(double($sx) / $n / $site) * $site}]
-            set y [expr {round(double($sy) / $n / $row) * $row}]
-            set branch [odb::dbNet_create $block "split_net_$buffers"]
-            set buffer [odb::dbInst_create $block $master "split_$buffers"]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $net
-                } elseif {[$iterm isOutputSignal]} {
-                    $iterm connect $branch
-                }
-            }
+            set pins [get_pins [lmap load $group {lindex $load 0}]]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+                -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+                -buffer_name split_$buffers -net_name split_net_$buffers
             incr buffers
         }
-        puts [format "Placement: split %s, %d loads, into %d branches" $name [llength $loads] \
-            [llength [split_groups $loads $max_loads]]]
+        puts [format "Split: %s, %d loads, into %d branches" $name [llength $loads] [llength $groups]]
     }
-    puts "Placement: [llength $wide] nets over $max_loads loads split, $buffers buffers"
+    puts "Split: [llength $wide] nets over $max_loads loads, $buffers buffers"
+    return $buffers
 }
