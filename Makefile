@@ -138,7 +138,7 @@ $(BUILD)/7_route.odb: $(BUILD)/7_global_route.odb $(COMMON) $(call hashed,flow/d
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/extract.tcl)
 	$(call run_stage,EXTRACT_SOURCE=7_route $(OPENROAD) flow/extract.tcl,7_extract)
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(COMMON) $(call hashed,flow/eco.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(COMMON) $(call hashed,flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
 	$(call run_stage,ECO_REROUTE=$(ECO_REROUTE) $(call ECO_MARKERS_ARG,7_route_drc.rpt) $(OPENROAD) flow/eco.tcl,7_eco)
 
 # Threshold-voltage swap on the extracted ECO database, which moves no wire
@@ -149,7 +149,7 @@ $(BUILD)/7_vt_swap.odb: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(COMMON) $(call 
 	$(call run_stage,SWAP_SOURCE=7_eco $(OPENROAD) flow/vt_swap.tcl,7_vt_swap)
 
 # A second ECO round, on the swapped database and its extraction (the swap moves no wire), swapped again
-$(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+$(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
 	$(call run_stage,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco.tcl,7_eco_2)
 
 $(BUILD)/7_eco_2.spef: $(BUILD)/7_eco_2.odb $(COMMON) $(call hashed,flow/extract.tcl)

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/split.tcl
 read_physical_views
 set corners {SS FF}
 
@@ -91,6 +92,13 @@ if {[info exists cts_script] && [info exists delayed_units]} {
     if {[info exists port_early_limit_ps]} {
         delay_early_port_registers [lindex $port_register_clocks 0] $port_early_limit_ps $port_delay_cell $delay_step_ps
     }
+}
+
+# Nets that still have more than split_max_loads loads are split by place, as at placement
+# (flow/split.tcl). In top run 20 a select of 150 loads on one buffer reached the route, and the
+# repair below buffered it only along its length (-85.6 ps after two rounds).
+if {[info exists split_max_loads]} {
+    split_wide_nets $split_max_loads $split_buffer_cell
 }
 
 # Slew is repaired to 10% under the limit, since routing every net again from the guides left 18
