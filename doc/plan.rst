@@ -458,6 +458,17 @@ drive only the centre's registers and stand more than 40 µm above or below
 its window are therefore moved inside its edge before legalization (443
 cells in top run 20).
 
+Before the placement repair, every net of standard cells with more than 32
+loads is cut into groups of neighbouring loads, halving each group along the
+longer side of its box, and each group gets a BUFx8 of its own at its centre
+(flow/split.tcl), so that the driver sees a few buffers and each buffer a
+short local net; the repair then sizes them. In top run 20 the select of row
+station 0's compare kept 150 loads on one BUFx24 over 35 µm of the spine to
+the end of both ECO rounds, with 396 ps of slew at its far loads on the
+extraction (−85.6 ps). Top run 21 splits 39 such nets into 102 branches at
+placement. The ECO splits in the same way any net that still has more than
+32 loads before its repair.
+
 The centre's registers are clocked later than the rest of the spine. The
 half stations' candidates reach the centre's step-size and digit registers
 through the compare and the select of about 550 registers, the longest
