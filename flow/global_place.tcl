@@ -174,28 +174,47 @@ proc hold_cone_in_window {prefix x0 y0 x1 y1} {
             }
         }
     }
-    # Set those more than the reach above or below the window a row inside its edge. Nearer cells,
-    # and the spread across the spine and its channels, are the placer's: the centre's logic does
-    # not fit in its window.
+    # Set those more than the reach above or below the window inside it, over the half of the window
+    # on their side, a row apart in the order of their distance, the nearest at the edge. Nearer
+    # cells, and the spread across the spine and its channels, are the placer's: the centre's logic
+    # does not fit in its window. Top runs 20 and 21 set all 443 a row inside the two edges, and the
+    # clumps that legalization made there left 1,307 overflows on the spine's M3, M5 and M7 in the
+    # first global route, which took 50 extra iterations and 41 to 44 minutes to clear.
     set edge [expr {round($::row_height * $dbu)}]
     set reach [expr {round($::cone_reach * $dbu)}]
     set bottom [expr {round($y0 * $dbu)}]
     set top [expr {round($y1 * $dbu)}]
-    set moved 0
-    set distance 0.0
+    set rows [expr {max(1, ($top - $bottom) / 2 / $edge - 1)}]
+    set below {}
+    set above {}
     dict for {name inst} $cone {
         lassign [$inst getLocation] x y
         if {$y < $bottom - $reach} {
-            set new_y [expr {$bottom + $edge}]
+            lappend below [list $inst $y]
         } elseif {$y > $top + $reach} {
-            set new_y [expr {$top - $edge - [[$inst getMaster] getHeight]}]
-        } else {
-            continue
+            lappend above [list $inst $y]
         }
-        $inst setLocation $x $new_y
-        incr moved
-        set distance [expr {$distance + double(abs($new_y - $y)) / $dbu}]
     }
+    set moved 0
+    set distance 0.0
+    set rank 0
+    foreach item [lsort -integer -decreasing -index 1 $below] {
+        lassign $item inst y
+        set new_y [expr {$bottom + $edge * (1 + $rank % $rows)}]
+        $inst setLocation [lindex [$inst getLocation] 0] $new_y
+        set distance [expr {$distance + double(abs($new_y - $y)) / $dbu}]
+        incr rank
+    }
+    incr moved $rank
+    set rank 0
+    foreach item [lsort -integer -increasing -index 1 $above] {
+        lassign $item inst y
+        set new_y [expr {$top - $edge * (1 + $rank % $rows) - [[$inst getMaster] getHeight]}]
+        $inst setLocation [lindex [$inst getLocation] 0] $new_y
+        set distance [expr {$distance + double(abs($new_y - $y)) / $dbu}]
+        incr rank
+    }
+    incr moved $rank
     puts [format "Placement: %d of the %d cells that drive only %s moved into its window, %.0f um in all" \
         $moved [dict size $cone] $prefix $distance]
 }
