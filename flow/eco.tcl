@@ -97,7 +97,16 @@ if {[info exists cts_script] && [info exists delayed_units]} {
 # Nets that still have more than split_max_loads loads are split by place, as at placement
 # (flow/split.tcl). In top run 20 a select of 150 loads on one buffer reached the route, and the
 # repair below buffered it only along its length (-85.6 ps after two rounds).
+# The clock steps above connect pins in the database, which leaves the timer's parasitics out of step
+# with the resizer (EST-0104 on top run 21's first round), so the estimate and the extraction are read
+# again first.
 if {[info exists split_max_loads]} {
+    if {[info exists eco_estimate] && $eco_estimate} {
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
     split_wide_nets $split_max_loads $split_buffer_cell
 }
 
