@@ -78,6 +78,12 @@ set clock_nets {}
 if {[info exists cts_script] && $source_name eq "7_route"} {
     source $cts_script
     set clock_nets [rebalance_port_tree [lindex $port_register_clocks 0] $port_delay_cell $port_early_ps]
+    # A leaf that the rebalance moves is connected in the database, outside the resizer, and the next
+    # buffer that the resizer inserted stopped on EST-0104 (top run 21, seven leaves moved), so the
+    # estimate is made again before the extraction is read over it.
+    if {[llength $clock_nets] > 0 && [info exists eco_estimate] && $eco_estimate} {
+        estimate_parasitics -placement
+    }
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -97,16 +103,7 @@ if {[info exists cts_script] && [info exists delayed_units]} {
 # Nets that still have more than split_max_loads loads are split by place, as at placement
 # (flow/split.tcl). In top run 20 a select of 150 loads on one buffer reached the route, and the
 # repair below buffered it only along its length (-85.6 ps after two rounds).
-# The clock steps above connect pins in the database, which leaves the timer's parasitics out of step
-# with the resizer (EST-0104 on top run 21's first round), so the estimate and the extraction are read
-# again first.
 if {[info exists split_max_loads]} {
-    if {[info exists eco_estimate] && $eco_estimate} {
-        estimate_parasitics -placement
-        foreach corner $corners {
-            read_spef -corner $corner $spef
-        }
-    }
     split_wide_nets $split_max_loads $split_buffer_cell
 }
 
