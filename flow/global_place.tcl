@@ -177,9 +177,11 @@ proc hold_cone_in_window {prefix x0 y0 x1 y1} {
     # Set those more than the reach above or below the window inside it, over the half of the window
     # on their side, a row apart in the order of their distance, the nearest at the edge. Nearer
     # cells, and the spread across the spine and its channels, are the placer's: the centre's logic
-    # does not fit in its window. Top runs 20 and 21 set all 443 a row inside the two edges, and the
-    # clumps that legalization made there left 1,307 overflows on the spine's M3, M5 and M7 in the
-    # first global route, which took 50 extra iterations and 41 to 44 minutes to clear.
+    # does not fit in its window. Top runs 20 and 21 set all 443 a row inside the two edges. Spread
+    # this way (top place 6, on the same placement), placement timing went from -29.2 to -1.5 ps and
+    # the global route's TNS before repair from -30.3 to -10.5 ns. The first global route's overflow,
+    # on the spine's vertical layers at the window's edges, stayed (1,290 against 1,307): it comes from
+    # the centre's buses that leave the window, not from these cells.
     set edge [expr {round($::row_height * $dbu)}]
     set reach [expr {round($::cone_reach * $dbu)}]
     set bottom [expr {round($y0 * $dbu)}]
