@@ -388,6 +388,24 @@ them exist.
      - 0
      - 4 router markers after the ECO (shorts at ``g_slice[5]``), 51 after the route repair's first pass
      - 31,922 cells
+   * - top placement 6
+     - top
+     - global route of a placement with the centre's far logic spread over its window (not routed further)
+     - −28.6 after repair (−91.2 before)
+     - −477
+     - met
+     - 0
+     -
+     -
+   * - top run 21
+     - top
+     - top run 20's global placement, wide nets split at placement; detailed route and the first ECO round with its swap (the second round running at this record)
+     - +5.0 after round 1's swap (−24.7 before it)
+     - 0
+     - −3.5 (FF)
+     - 0
+     - 7 router markers after round 1 (M6 and M4/M5 shorts at slice edges)
+     - 31,824 cells
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -151,3 +151,29 @@ the two shorted nets, ended its first pass over the die after 21 minutes
 with 51 markers and was still in its second pass 14 minutes later, when
 this record was written. The final and GDS stages did not run, so the run
 has no picture, and no sign-off, flat timing or project script ran on it.
+
+Third ECO round, stopped
+------------------------
+
+With the flow of commit e553f2e, whose ECO splits every net of more than
+32 loads into groups of neighbouring loads with a buffer each before its
+repair (``flow/split.tcl``), the ECO stage ran a third time on this run's
+``7_vt_swap_2`` and its extraction (``ECO_SOURCE=7_vt_swap_2``,
+``ECO_SPEF=7_eco_2``, ``ECO_REROUTE=changed``, 6 threads). It is not a
+round of the Makefile.
+
+::
+
+   7_eco_3   before: SS setup -85.6 (TNS -4,711.0)
+             Split: 44 nets over 32 loads, 108 buffers (net13425, the 150 loads of row station 0's select, into 5)
+             repair_design: 1 buffer; setup repair: 53 resized, 5 buffers, final +40.2 ps; hold repair: 28 buffers, +15.0 ps
+             340 cells added, resized or moved, on 724 nets, and the 2 nets with markers
+             route of those nets: 6,671, 1,635, 1,513, 887, 425, 353, 334, 304, 266, 243, 211, 196, 175 violations
+             (13 iterations in 73 minutes; stopped)
+
+The repair met its 40 ps margin on the estimate with every wide net split.
+The router did not converge: after 13 iterations 175 violations were left,
+against 4 after five in the second round. The stage was stopped to give
+the machine's memory to top run 21's detailed route (each router takes
+about 20 to 24 GB), so this round has no extraction and decides nothing
+about the split's timing.

@@ -24,8 +24,14 @@ centre). Hold is met at every corner, at the top and in flat timing. The
 top's drc is a `tool:` row, with the project's own check of the markers in
 its place. Top run 20, a new placement that holds the centre's logic in its
 window, takes those paths to about +30 ps, but a row station's select net
-keeps 150 loads on one buffer through both ECO rounds (−85.6 ps), so top
-run 19 stays the top's best layout.
+keeps 150 loads on one buffer through both ECO rounds (−85.6 ps). Top run
+21, on the same global placement, splits every net of more than 32 loads
+into groups of neighbouring loads at placement; after its first ECO round
+and swap every setup path at SS meets (+5.0 ps on the extraction), hold at
+FF misses by 3.5 ps on two output registers, and its route keeps seven
+shorts at slice edges. Its second round, route repair, GDS and sign-off
+have not run to the end, so top run 19 is still the top's last complete
+layout.
 
 ## RTL freeze
 
@@ -46,7 +52,8 @@ estimates.
 |---|---|---|---|---|
 | Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +5.0 ps at SS, hold +0.9 ps at FF | slice run 10, its sign-off (SIGNOFF PASS) | ad8bf56 |
 | Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | setup −18.3 ps at SS (46 endpoints, `u_spine.g_half[0]` candidates into `u_spine.u_centre`), met at TT (+109.7 ps) and FF; hold met, +14.6 ps at FF | top run 19, top sign-off 7 | 5608836 |
-| Main clock, top after global route | met | after repair −49.7 ps setup at SS, hold met | top run 17 | 45996c4 |
+| Main clock, top after the first ECO round, extracted | met | setup +5.0 ps at SS after the swap (−24.7 before it); hold −3.5 ps at FF on 2 endpoints; the flow's report, no sign-off run | top run 21 | 6b83191 |
+| Main clock, top after global route | met | after repair −26.6 ps setup at SS, hold met | top run 21 | 951efbb |
 | Flat timing of both levels | met in both modes at SS and FF | func SS −18.3 ps inside the spine, every slice port group met in all eight places (candidates +14.3 ps, sample inputs +52.3 ps at worst); func FF, shift SS and shift FF pass | top run 19 with slice run 10 | 5608836 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top run 18: 8 slew pins over, split in top run 19) | top sign-off 7, slice run 10 | 5608836 |
 | Top routing and LVS | no marker, no short or open | 0 router markers, routing and LVS items pass | top run 19, top sign-off 7 | 5608836 |
@@ -147,12 +154,27 @@ Open, each with its figure in `signoff/pending`:
   −85.6 ps elsewhere: placement left 150 of row station 0's select loads
   on one BUFx24, the ECO's repair timed that net on the placement estimate
   and added buffers only along its length, and the extraction shows a slew
-  of 396 ps at the far loads. The next step is a fanout limit
-  on the stations' select nets, built at placement, and a new run.
-- Top run 20's route left four shorts on M6 where two nets end on
-  `g_slice[5]`'s west edge beside its M6 supply pins; the M7 blockage along
-  the slices' pin edges does not cover M6, and the second ECO round routed
-  both nets again into the same shorts.
+  of 396 ps at the far loads. Top run 21 (commit 951efbb) splits each net
+  of more than 32 loads into groups of neighbouring loads with a buffer
+  each before the placement repair (39 nets, 102 buffers), and the ECO does
+  the same before its repair. Its extraction before the ECO read −94.2 ps
+  (−155.2 in top run 20), with no select net among the worst paths; after
+  the first round −24.7 ps against +40.5 on the round's estimate, and +5.0
+  ps after the swap, the first top layout with setup met at SS. It is not
+  signed off: its second round, route repair and GDS had not run to the
+  end at this record.
+- Hold at FF on top run 21 after its first round: −3.5 ps on `out_iq[135]`
+  and `out_iq[128]` from `g_slice[4]`'s sample outputs (the output
+  registers are clocked after the slice's); the second round repairs hold
+  with a 15 ps margin, not yet measured.
+- Top run 20's route left four shorts on M6 where two nets pass
+  `g_slice[5]`'s west edge 0.5 µm into the slice, over its M6 supply pins.
+  M6 is now blocked along the pin edges as well as M7 (commit 695458d), but
+  top run 21's first round still left seven shorts: two of a centre net
+  with the M6 blockage at x 151.7 µm, and five of one net at `g_slice[5]`'s
+  west edge, on M6 inside the slice and where M4 and M5 touch its outline.
+  The blockage does not keep the router out; the cause at that edge is not
+  found.
 - The top's DRC: M4.W.3 (3,634 markers) and M4.S.2 (68) on the GDS of top
   runs 18 and 19 alike, on the 558 of 2,790 windows that the check draws. All lie on the
   SRAM pins inside the slices, whose LEF pins the sign-off stands in at the
@@ -175,9 +197,13 @@ Open, each with its figure in `signoff/pending`:
   an hour, as long as routing every net. A whole `make signoff` from a clean
   checkout has not been run; its stages add up to about 11 hours at 8
   threads (slice 2.8 hours, top 4.6, both sign-offs and the project's
-  scripts about 3.5), against an aim of 5. In top run 20 the global route
-  stage alone took 75 minutes (13 in top run 17), and the two ECO rounds
-  84 and 53 minutes.
+  scripts about 3.5), against an aim of 5. In top runs 20 and 21 the global
+  route stage took 75 and 63 minutes (13 in top run 17), about 41 of them
+  in the router's 50 extra iterations to clear 1,307 overflows on the
+  spine's vertical layers at the edges of the centre's window, where the
+  centre's buses leave it (top placement 6: spreading the centre's moved
+  logic inside the window did not change them); the first ECO round took
+  84 and 67 minutes.
 - A recorded (`--record`) sign-off run of the top; the slice's is recorded.
 - Release 1.0 (below).
 
