@@ -98,9 +98,11 @@ set port_early_limit_ps 20.0
 # router's range, with no capacity, so that the nets cross the slices on M7 and M8 stays for power.
 set grt_guard_layer M8
 # Layers blocked along each slice's pin edges, with the blockage's width in um, centred on the edge
-# (flow/cfr_top_route.tcl): M7 0.35 um either side, M6 0.7 um.
+# (flow/cfr_top_route.tcl): M7 0.35 um either side. An M6 blockage 0.7 um either side (top run 21)
+# did not keep the router's M6 out of g_slice[5], and added two shorts of its own where a spine net
+# ran just outside a slice, so M6 is not blocked.
 set route_script $::env(FLOW_DIR)/cfr_top_route.tcl
-set edge_blockages {M6 1.4 M7 0.7}
+set edge_blockages {M7 0.7}
 # Nets that global routing sends more than 1.5 times their pins' span plus 30 um are routed again.
 set detour_ratio 1.5
 set detour_extra_um 30.0

@@ -6,8 +6,8 @@
 # edge keeps those vias outside the slice.
 #
 # In top run 20 the ECO's route took two top nets that pass g_slice[5]'s west edge 0.5 um into the
-# slice on M6, over the ends of its M6 supply pins: four shorts that both ECO rounds kept. The slices
-# have no signal pin on M6, so M6 is blocked along the pin edges too, wider, to cover that reach.
+# slice on M6, over the ends of its M6 supply pins: four shorts that both ECO rounds kept. A blockage
+# on M6 as well (top run 21) did not stop it, so the level's list of blocked layers holds M7 only.
 
 # The vertical edges of a hardened block that hold signal pins
 # Each slice has pins on both edges. With a blockage only on the edge that holds most of them, the
