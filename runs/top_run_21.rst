@@ -13,7 +13,8 @@ of 6b83191 (the ECO rounds at 9 threads), on the views of slice run 10. Two chan
   over 32 loads before its repair.
 - M6 is blocked 0.7 µm either side of each slice's pin edges as well as M7
   (``edge_blockages`` in ``flow/cfr_top.tcl``), against top run 20's four
-  M6 shorts at ``g_slice[5]``'s west edge.
+  M6 shorts at ``g_slice[5]``'s west edge. The flow no longer does this
+  after this run (see *Markers*).
 
 Cause
 -----
@@ -91,7 +92,16 @@ five of ``net11928`` at ``g_slice[5]``'s west edge (x 181.2 µm, y 331.0 µm):
 on M4 and M5 where it touches the slice's outline by about 10 nm, and on M6,
 0.5 µm into the slice, with the slice, its VSS pin and the blockages. The
 M6 blockage therefore does not keep the router out of the slice there; it
-only adds shorts with itself. The second round routes both nets again.
+only adds shorts with itself. Both nets run along the spine (the centre
+net from x 155.3, y 359.7 to x 155.0, y 331.1 µm; ``net11928`` from the
+repair buffer ``wire11930`` at x 178.2, y 322.1 up to
+``u_spine.g_half[1].u_half.beam[73]`` at y 461.8 µm), through the stretch
+at the centre window's edges where the first global route found its
+overflow (*Top placement 6*), and the router took M6 jogs sideways to the
+slices' edges. Without the M6 blockage the two shorts at x 151.7 µm would
+lie outside the slice, so the flow blocks only M7 again (commit 615a0f6); the short inside ``g_slice[5]`` stays open, with the
+spine's congestion at the centre window as its likely cause, not proved.
+The second round routes both nets again.
 
 .. image:: top_run_21.png
    :alt: Placement of top run 21 (the routed layout has no picture yet)

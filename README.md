@@ -169,12 +169,14 @@ Open, each with its figure in `signoff/pending`:
   with a 15 ps margin, not yet measured.
 - Top run 20's route left four shorts on M6 where two nets pass
   `g_slice[5]`'s west edge 0.5 µm into the slice, over its M6 supply pins.
-  M6 is now blocked along the pin edges as well as M7 (commit 695458d), but
-  top run 21's first round still left seven shorts: two of a centre net
-  with the M6 blockage at x 151.7 µm, and five of one net at `g_slice[5]`'s
-  west edge, on M6 inside the slice and where M4 and M5 touch its outline.
-  The blockage does not keep the router out; the cause at that edge is not
-  found.
+  Top run 21 blocked M6 along the pin edges as well as M7 (commit
+  695458d), and its first round still left seven shorts: two of a centre
+  net with the M6 blockage at x 151.7 µm, just outside a slice, and five of
+  one net at `g_slice[5]`'s west edge, on M6 inside the slice and where M4
+  and M5 touch its outline. Both nets run along the spine through the
+  congested stretch at the centre window's edges. The flow blocks only M7
+  again (commit 615a0f6); the cause of the router's M6 inside the slice is
+  not proved.
 - The top's DRC: M4.W.3 (3,634 markers) and M4.S.2 (68) on the GDS of top
   runs 18 and 19 alike, on the 558 of 2,790 windows that the check draws. All lie on the
   SRAM pins inside the slices, whose LEF pins the sign-off stands in at the
