@@ -399,7 +399,7 @@ them exist.
      -
    * - top run 21
      - top
-     - top run 20's global placement, wide nets split at placement; detailed route and the first ECO round with its swap (the second round running at this record)
+     - top run 20's global placement, wide nets split at placement; detailed route and the first ECO round with its swap (the second round's router stopped on DRT-1231)
      - +5.0 after round 1's swap (−24.7 before it)
      - 0
      - −3.5 (FF)

@@ -103,5 +103,26 @@ lie outside the slice, so the flow blocks only M7 again (commit 615a0f6); the sh
 spine's congestion at the centre window as its likely cause, not proved.
 The second round routes both nets again.
 
+Second round, stopped
+---------------------
+
+::
+
+   7_eco_2   before: SS setup met (+5.0), FF hold -3.5 (TNS -6.0); Split: 2 nets over 32 loads, 4 buffers
+             repair_design: 59 buffers in 54 nets; ECO: 1 extracted net over the slew limit split halfway
+             setup repair: 84 resized, 2 buffers, final +40.1 ps; hold repair: 14 buffers, +15.0 ps
+             466 cells added, resized or moved, on 1082 nets, and the 2 nets with markers
+             route of those nets: 7,670, 535 violations, then in the third iteration
+             [ERROR DRT-1231] Pin u_spine.g_row\[0\].u_row.beam\[128\]$_DFF_P_/D does not have access point
+             (2736 s, status 1)
+
+The router stopped on a register pin that it found no access point for,
+after the round's legalization. Why that pin lost its access was not
+looked into before this record. The round has no extraction, so the run's
+last measured state is the first round's swap (``7_vt_swap``: setup +5.0
+ps at SS, hold −3.5 ps at FF, seven markers). The route repair, final and
+GDS stages did not run, and no sign-off, flat timing or project script ran
+on this run.
+
 .. image:: top_run_21.png
    :alt: Placement of top run 21 (the routed layout has no picture yet)

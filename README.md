@@ -29,8 +29,9 @@ keeps 150 loads on one buffer through both ECO rounds (−85.6 ps). Top run
 into groups of neighbouring loads at placement; after its first ECO round
 and swap every setup path at SS meets (+5.0 ps on the extraction), hold at
 FF misses by 3.5 ps on two output registers, and its route keeps seven
-shorts at slice edges. Its second round, route repair, GDS and sign-off
-have not run to the end, so top run 19 is still the top's last complete
+shorts at slice edges. Its second round's router stopped on a register
+pin with no access point (DRT-1231), and its route repair, GDS and
+sign-off have not run, so top run 19 is still the top's last complete
 layout.
 
 ## RTL freeze
@@ -161,12 +162,14 @@ Open, each with its figure in `signoff/pending`:
   (−155.2 in top run 20), with no select net among the worst paths; after
   the first round −24.7 ps against +40.5 on the round's estimate, and +5.0
   ps after the swap, the first top layout with setup met at SS. It is not
-  signed off: its second round, route repair and GDS had not run to the
-  end at this record.
+  signed off: its second round's router stopped on DRT-1231 (a register
+  pin with no access point after the round's legalization, not looked
+  into), and its route repair and GDS did not run.
 - Hold at FF on top run 21 after its first round: −3.5 ps on `out_iq[135]`
   and `out_iq[128]` from `g_slice[4]`'s sample outputs (the output
-  registers are clocked after the slice's); the second round repairs hold
-  with a 15 ps margin, not yet measured.
+  registers are clocked after the slice's); the second round repaired hold
+  to +15.0 ps on its estimate, but its route stopped, so that is not
+  measured on an extraction.
 - Top run 20's route left four shorts on M6 where two nets pass
   `g_slice[5]`'s west edge 0.5 µm into the slice, over its M6 supply pins.
   Top run 21 blocked M6 along the pin edges as well as M7 (commit
