@@ -40,15 +40,37 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow LEVEL=$(LEVEL) BUILD_DIR=$(BUIL
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys -q
 
+# Lines of a stage's log shown on the console
+STAGE_LINES := '^(Floorplan|Scan|Check|Clock|Timing|Routing|Fill|GDS|Constraints|Wrote|Cell|cells|flops|tns|wns|Design area|Error|ERROR|Reading|\[ERROR)'
+
 # Run a stage script, keep its log and its run time
 define run_stage
 	@mkdir -p $(BUILD) /tmp/runtime-flow
 	@echo "== $(LEVEL) $(2)"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) $(1) 2>&1 | tee $(BUILD)/$(2).log | { grep -E --line-buffered '^(Floorplan|Scan|Check|Clock|Timing|Routing|Fill|GDS|Constraints|Wrote|Cell|cells|flops|tns|wns|Design area|Error|ERROR|Reading|\[ERROR)' || true; } ; \
+	$(FLOW_ENV) $(1) 2>&1 | tee $(BUILD)/$(2).log | { grep -E --line-buffered $(STAGE_LINES) || true; } ; \
 	status=$$?; \
 	echo "Stage $(2) took $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(BUILD)/$(2).log; \
 	exit $$status
+endef
+
+# Run an ECO round; where its router stops on a pin without an access point, the round runs again
+# with that pin's net routed again too (flow/eco.tcl lists it), at most three attempts in all
+define run_eco
+	@mkdir -p $(BUILD) /tmp/runtime-flow
+	@rm -f $(BUILD)/$(2)_noaccess.txt
+	@for attempt in 1 2 3; do \
+		echo "== $(LEVEL) $(2), attempt $$attempt"; \
+		start=$$(date +%s); \
+		$(FLOW_ENV) $(1) 2>&1 | tee $(BUILD)/$(2).log | { grep -E --line-buffered $(STAGE_LINES) || true; } ; \
+		status=$$?; \
+		echo "Stage $(2) took $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(BUILD)/$(2).log; \
+		if [ $$status -eq 0 ]; then exit 0; fi; \
+		grep -q 'ECO: the router found pins without an access point' $(BUILD)/$(2).log || exit $$status; \
+		mv $(BUILD)/$(2).log $(BUILD)/$(2)_attempt$$attempt.log; \
+	done; \
+	echo "ECO round $(2): the router found pins without an access point in three attempts"; \
+	exit 1
 endef
 
 COMMON := $(call hashed,flow/common.tcl flow/load.tcl flow/$(LEVEL).tcl)
@@ -139,7 +161,7 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(COMMON) $(call hashed,flow/extract
 	$(call run_stage,EXTRACT_SOURCE=7_route $(OPENROAD) flow/extract.tcl,7_extract)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(COMMON) $(call hashed,flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
-	$(call run_stage,ECO_REROUTE=$(ECO_REROUTE) $(call ECO_MARKERS_ARG,7_route_drc.rpt) $(OPENROAD) flow/eco.tcl,7_eco)
+	$(call run_eco,ECO_REROUTE=$(ECO_REROUTE) $(call ECO_MARKERS_ARG,7_route_drc.rpt) $(OPENROAD) flow/eco.tcl,7_eco)
 
 # Threshold-voltage swap on the extracted ECO database, which moves no wire
 $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb $(COMMON) $(call hashed,flow/extract.tcl)
@@ -150,7 +172,7 @@ $(BUILD)/7_vt_swap.odb: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(COMMON) $(call 
 
 # A second ECO round, on the swapped database and its extraction (the swap moves no wire), swapped again
 $(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
-	$(call run_stage,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco.tcl,7_eco_2)
+	$(call run_eco,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco.tcl,7_eco_2)
 
 $(BUILD)/7_eco_2.spef: $(BUILD)/7_eco_2.odb $(COMMON) $(call hashed,flow/extract.tcl)
 	$(call run_stage,EXTRACT_SOURCE=7_eco_2 $(OPENROAD) flow/extract.tcl,7_extract_eco_2)

@@ -221,6 +221,25 @@ if {[info exists ::env(ECO_MARKERS)]} {
     close $report
     puts "ECO: $marked nets with markers in $::env(ECO_MARKERS) are routed again too"
 }
+# Add the nets whose pins an earlier attempt of this round's router found without an access point
+# The router computes access only for the pins of the nets that it is given; an untouched net that it
+# takes up later near a marker stopped it on DRT-1231 (top run 21's second round, 42 minutes in). Its
+# wire is taken up too on the next attempt, which repeats the same repair.
+set noaccess_file $build_dir/${output_name}_noaccess.txt
+if {[file exists $noaccess_file]} {
+    set file [open $noaccess_file]
+    set taken 0
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: net $name of $noaccess_file is not in the database"
+        }
+        dict set changed_nets $name $net
+        incr taken
+    }
+    close $file
+    puts "ECO: $taken nets whose pins had no access point in an earlier attempt are routed again too"
+}
 if {[info exists route_script]} {
     source $route_script
     slice_edge_blockages
@@ -248,7 +267,32 @@ set route_args [list -output_drc $build_dir/${output_name}_drc.rpt -verbose 1]
 if {[info exists detail_route_end_iteration]} {
     lappend route_args -droute_end_iter $detail_route_end_iteration
 }
-detailed_route {*}$route_args
+# A pin without an access point (DRT-1231) ends the attempt: its net is added to the list above,
+# and the stage is run again (Makefile, run_eco).
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
+    if {[llength $pins] == 0} {
+        error "ECO: the detailed router stopped: $message"
+    }
+    set file [open $noaccess_file a]
+    foreach {- pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO: the router's pin $pin names no instance in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: the router's pin $pin has no net in the database"
+        }
+        puts $file [[$iterm getNet] getName]
+    }
+    close $file
+    error "ECO: the router found pins without an access point; their nets are listed in $noaccess_file for the next attempt"
+}
 if {![design_is_routed]} {
     error "ECO: some nets are not routed"
 }
