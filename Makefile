@@ -181,7 +181,7 @@ $(BUILD)/7_vt_swap_2.odb: $(BUILD)/7_eco_2.odb $(BUILD)/7_eco_2.spef $(COMMON) $
 	$(call run_stage,SWAP_SOURCE=7_eco_2 SWAP_OUTPUT=7_vt_swap_2 $(OPENROAD) flow/vt_swap.tcl,7_vt_swap_2)
 
 # Route again the nets that the last ECO round's router left with markers
-$(BUILD)/7_route_fix.odb: $(BUILD)/$(SWAP_RESULT).odb $(COMMON) $(call hashed,flow/route_fix.tcl)
+$(BUILD)/7_route_fix.odb: $(BUILD)/$(SWAP_RESULT).odb $(COMMON) $(call hashed,flow/route_fix.tcl $(wildcard flow/$(LEVEL)_route.tcl))
 	$(call run_stage,FIX_SOURCE=$(SWAP_RESULT) FIX_REPORT=$(ROUTE_MARKERS) FIX_OUTPUT=7_route_fix $(OPENROAD) flow/route_fix.tcl,7_route_fix)
 
 # Fill, netlist, DEF, SPEF and timing on extracted parasitics, from the last ECO round with its markers repaired

@@ -103,6 +103,9 @@ set grt_guard_layer M8
 # ran just outside a slice, so M6 is not blocked.
 set route_script $::env(FLOW_DIR)/cfr_top_route.tcl
 set edge_blockages {M7 0.7}
+# The route repair routes its marker nets again globally with M7 blocked this far inside the slices'
+# pin edges (flow/cfr_top_route.tcl, route_nets_again_off_slices): two gcells of 0.57 um.
+set fix_global_route_inside_um 1.2
 # Nets that global routing sends more than 1.5 times their pins' span plus 30 um are routed again.
 set detour_ratio 1.5
 set detour_extra_um 30.0

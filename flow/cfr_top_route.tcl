@@ -169,6 +169,11 @@ proc reroute_detours {ratio extra_um} {
     if {[llength $nets] == 0} {
         return
     }
+    route_nets_again $nets
+    detoured_nets $ratio $extra_um
+}
+
+proc route_nets_again {nets} {
     route_globally -start_incremental
     set held {}
     foreach net $nets {
@@ -186,5 +191,45 @@ proc reroute_detours {ratio extra_um} {
         $iterm connect $net
     }
     route_globally -end_incremental
-    detoured_nets $ratio $extra_um
+}
+
+# M7 strips just inside each slice's pin edges, in database units
+# The global router counts M7 over a slice as free, and where a net leaves such a track it changes
+# layer in the same gcell, inside the slice, onto the slice's M4 to M6. In top run 21 the ECO's
+# global route took net11928 up M7 in the first gcell inside g_slice[5]'s west edge, down to M4
+# there and out across the edge; two ECO rounds of the detailed router left the same seven markers
+# with the slice at that edge (x 181.2 um).
+proc inner_edge_strips {inst width_um} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {int(round($width_um * $dbu))}]
+    set box [$inst getBBox]
+    set strips {}
+    foreach edge [pin_edges $inst] {
+        if {$edge == [$box xMin]} {
+            lappend strips [list $edge [$box yMin] [expr {$edge + $width}] [$box yMax]]
+        } else {
+            lappend strips [list [expr {$edge - $width}] [$box yMin] $edge [$box yMax]]
+        }
+    }
+    return $strips
+}
+
+# Route nets again globally with M7 blocked a width inside every slice's pin edges, then take the
+# blockages off again: they steer only these nets' global routes
+proc route_nets_again_off_slices {nets width_um} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set made {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach strip [inner_edge_strips $inst $width_um] {
+                lappend made [odb::dbObstruction_create $block $layer {*}$strip]
+            }
+        }
+    }
+    route_nets_again $nets
+    foreach obstruction $made {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "Routing: [llength $nets] nets routed again globally with M7 blocked $width_um um inside the slices' pin edges ([llength $made] strips)"
 }

@@ -27,10 +27,21 @@ foreach name [regexp -all -inline {net:\S+} [read $report]] {
 close $report
 puts "Routing: [dict size $nets] nets named by the markers of $::env(FIX_REPORT)"
 
-# Route those nets again from their guides
+# Route those nets again
 # The ECO's route of top run 17 left four shorts on one net, whose M6 ends reached 75 nm into a
-# slice onto its supply pins, and 20 more iterations did not move them.
+# slice onto its supply pins, and 20 more iterations did not move them. In top run 21 two ECO rounds
+# left seven markers on one net whose global route changed layer inside a slice, so where the level
+# asks for it, the nets are routed again globally first, steered off the slices' edges.
 if {[dict size $nets] > 0} {
+    if {[info exists fix_global_route_inside_um]} {
+        set_route_layers
+        source $route_script
+        if {![grt::have_routes]} {
+            error "Routing: the database has no global route guides"
+        }
+        route_nets_again_off_slices [dict values $nets] $fix_global_route_inside_um
+        check_guard_layer
+    }
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
