@@ -78,6 +78,11 @@ set port_tree_of_own 0
 # On the routed database, leaf buffers of output registers later than each limit in turn are moved
 # one level up the tree.
 set port_late_limits_ps {55.0 45.0 40.0}
+# Later ECO rounds put a clock buffer beside the leaves of port registers still more than 30 ps
+# late on the extracted wires, where the net that feeds them comes from 50 um away or more.
+set port_late_buffer_limit_ps 30.0
+set port_late_buffer_cell BUFx12f_ASAP7_75t_L
+set port_late_buffer_min_um 50.0
 set balanced_clock_ports {clk ring_clk}
 
 # The centre captures the half stations' candidates through the compare and the select of about

@@ -521,6 +521,111 @@ proc advance_late_port_leaves {clock limit_ps} {
     return [lsort -unique $nets]
 }
 
+# In an ECO round after the first, on the extracted wires: put a clock buffer at the centre of the
+# leaf buffers of port registers that come more than limit_ps after the registers' mean, one for each
+# net that feeds such leaves, where that net's driver stands at least min_um from them
+# The first round of top run 21 moved seven leaves of the south edge's output registers up to a
+# buffer about its length away, on an arrival without the new wire: extracted, they came 58 ps after
+# the mean (sign-off's port skew, at most 40.7 ps), with 138 ps of slew at the leaves. A buffer beside
+# them brought them to 20 ps on the estimate. The same round had also put a delay cell ahead of each,
+# since the moved leaves had no wire yet and seemed early: such cells come out first. Returns the
+# number of cells put in or taken out. Needs the SPEF in ::spef and the corners in ::corners.
+proc buffer_late_port_leaves {clock limit_ps cell min_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::port_clock_pins {}
+    foreach inst [port_registers] {
+        lappend ::port_clock_pins [$inst findITerm CLK]
+    }
+    lassign [clock_means $clock] mean port_mean spread
+    puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean of %.1f ps on the extracted wires" \
+        [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}] $mean]
+    # Delay cells that an earlier round put ahead of late port registers come out first
+    set removed 0
+    foreach iterm $::port_clock_pins {
+        if {[$iterm getNet] eq "NULL" || [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $mean}] <= $limit_ps} {
+            continue
+        }
+        set net [$iterm getNet]
+        foreach pin [$net getITerms] {
+            set cell [$pin getInst]
+            if {[$pin isOutputSignal] && [string match clkdelay_ports_early_* [$cell getName]]} {
+                set upstream [[$cell findITerm A] getNet]
+                foreach load [$net getITerms] {
+                    if {[$load getInst] ne $cell} {
+                        $load disconnect
+                        $load connect $upstream
+                    }
+                }
+                puts "Clock: [$cell getName] taken out ahead of late port registers"
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+                incr removed
+                break
+            }
+        }
+    }
+    if {$removed > 0} {
+        estimate_parasitics -placement
+        foreach corner $::corners {
+            read_spef -corner $corner $::spef
+        }
+        lassign [clock_means $clock] mean port_mean spread
+        puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean after %d delay cells taken out" \
+            [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}] $removed]
+    }
+
+    set groups [dict create]
+    foreach iterm $::port_clock_pins {
+        if {[expr {[get_property [sta_pin $iterm] arrival_max_rise] - $mean}] <= $limit_ps} {
+            continue
+        }
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set leaf [$pin getInst]
+                set input [$leaf findITerm A]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    dict set groups [[$input getNet] getName] [$leaf getName] $input
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {name inputs} $groups {
+        set driver ""
+        foreach pin [[$block findNet $name] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            puts "Clock: $name has no driving buffer"
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach input [dict values $inputs] {
+            lassign [pin_centre [$input getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        lassign [pin_centre [$driver getBBox]] x0 y0
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$distance < $min_um} {
+            puts [format "Clock: the %d late leaves on %s stand %.0f um from its driver, and keep it" [dict size $inputs] $name $distance]
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [lmap input [dict values $inputs] {sta_pin $input}] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name clkbuf_port_late_$count -net_name clknet_port_late_$count
+        puts [format "Clock: a %s beside %d late leaves on %s, %.0f um from its driver" $cell [dict size $inputs] $name $distance]
+        incr count
+    }
+    return [expr {$count + $removed}]
+}
+
 # Mean clock arrival at SS of the registers whose names begin with a prefix, on one clock or all
 proc unit_clock_mean {prefix {clock ""}} {
     set arrivals {}

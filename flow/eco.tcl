@@ -89,13 +89,32 @@ if {[info exists cts_script] && $source_name eq "7_route"} {
     }
 }
 
+# In a later round, buffer the leaves of port registers that the first round's moves left late on
+# the extracted wires (flow/cfr_top_cts.tcl, buffer_late_port_leaves)
+if {[info exists cts_script] && $source_name ne "7_route" && [info exists port_late_buffer_cell]} {
+    source $cts_script
+    set buffered [buffer_late_port_leaves [lindex $port_register_clocks 0] $port_late_buffer_limit_ps \
+        $port_late_buffer_cell $port_late_buffer_min_um]
+    if {$buffered > 0 && [info exists eco_estimate] && $eco_estimate} {
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
+}
+
 # Delay the clock of the units that the level names, on the extracted wires
 if {[info exists cts_script] && [info exists delayed_units]} {
     source $cts_script
     foreach unit $delayed_units {
         delay_unit_clock {*}$unit $port_delay_cell $delay_step_ps
     }
-    if {[info exists port_early_limit_ps]} {
+    # Leaves that the rebalance moved have no wire on their new net yet, so their registers seem early:
+    # in top run 21 the first round delayed them as well, and they came 58 ps late on the extraction.
+    # Their early registers are delayed in the next round instead.
+    if {[info exists port_early_limit_ps] && [llength $clock_nets] > 0} {
+        puts "Clock: early port registers are left to the next round, since moved leaves have no wire yet"
+    } elseif {[info exists port_early_limit_ps]} {
         delay_early_port_registers [lindex $port_register_clocks 0] $port_early_limit_ps $port_delay_cell $delay_step_ps
     }
 }
