@@ -471,13 +471,9 @@ proc rebalance_port_tree {clock delay_cell early_ps} {
     return {}
 }
 
-# Hang each clock leaf buffer that drives port registers more than limit_ps after the registers'
-# mean arrival one level up the tree, on the net that feeds its driver
-# The output registers at the far corner of the south edge came 63 ps after the mean on one tree
-# (clock-tree stage of top run 12), against the sign-off's 40.7 ps. Passes at 55, 45 and 40 ps
-# brought them to 14 to 38 ps there, since each move also loads the upper net. Returns the nets
-# whose wires are to be routed again. Needs the constraints and the clocks read.
-proc advance_late_port_leaves {clock limit_ps} {
+# Collect the port registers' clock pins, print their spread about the registers' mean arrival on
+# the extracted wires, and return that mean
+proc report_port_spread {clock} {
     set ::port_clock_pins {}
     foreach inst [port_registers] {
         lappend ::port_clock_pins [$inst findITerm CLK]
@@ -485,6 +481,17 @@ proc advance_late_port_leaves {clock limit_ps} {
     lassign [clock_means $clock] mean port_mean spread
     puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean of %.1f ps on the extracted wires" \
         [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}] $mean]
+    return $mean
+}
+
+# Hang each clock leaf buffer that drives port registers more than limit_ps after the registers'
+# mean arrival one level up the tree, on the net that feeds its driver
+# The output registers at the far corner of the south edge came 63 ps after the mean on one tree
+# (clock-tree stage of top run 12), against the sign-off's 40.7 ps. Passes at 55, 45 and 40 ps
+# brought them to 14 to 38 ps there, since each move also loads the upper net. Returns the nets
+# whose wires are to be routed again. Needs the constraints and the clocks read.
+proc advance_late_port_leaves {clock limit_ps} {
+    set mean [report_port_spread $clock]
     set leaves [dict create]
     foreach iterm $::port_clock_pins {
         set late [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $mean}]
@@ -533,13 +540,7 @@ proc advance_late_port_leaves {clock limit_ps} {
 proc buffer_late_port_leaves {clock limit_ps cell min_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set ::port_clock_pins {}
-    foreach inst [port_registers] {
-        lappend ::port_clock_pins [$inst findITerm CLK]
-    }
-    lassign [clock_means $clock] mean port_mean spread
-    puts [format "Clock: port registers %.1f to %.1f ps from the registers' mean of %.1f ps on the extracted wires" \
-        [expr {[lindex $spread 0] - $mean}] [expr {[lindex $spread 1] - $mean}] $mean]
+    set mean [report_port_spread $clock]
     # Delay cells that an earlier round put ahead of late port registers come out first
     set removed 0
     foreach iterm $::port_clock_pins {
