@@ -103,8 +103,8 @@ lie outside the slice, so the flow blocks only M7 again (commit 615a0f6); the sh
 spine's congestion at the centre window as its likely cause, not proved.
 The second round routes both nets again.
 
-Second round, stopped
----------------------
+Second round
+------------
 
 ::
 
@@ -112,17 +112,101 @@ Second round, stopped
              repair_design: 59 buffers in 54 nets; ECO: 1 extracted net over the slew limit split halfway
              setup repair: 84 resized, 2 buffers, final +40.1 ps; hold repair: 14 buffers, +15.0 ps
              466 cells added, resized or moved, on 1082 nets, and the 2 nets with markers
-             route of those nets: 7,670, 535 violations, then in the third iteration
+   attempt 1 route of those nets: 7,670, 535 violations, then in the third iteration
              [ERROR DRT-1231] Pin u_spine.g_row\[0\].u_row.beam\[128\]$_DFF_P_/D does not have access point
              (2736 s, status 1)
+   attempt 2 the same repair (466 cells, 1082 nets), and the net of that pin routed again too
+             route: 7,670, 537, 274, 40, 24, 13, then 7 for 14 iterations   (3146 s)
+   7_vt_swap_2  extracted: SS setup +17.7, FF hold +11.3 (every path met at both corners);
+             no cell swapped; SLVT 8.4% of 32,040 cells   (72 s)
 
-The router stopped on a register pin that it found no access point for,
-after the round's legalization. Why that pin lost its access was not
-looked into before this record. The round has no extraction, so the run's
-last measured state is the first round's swap (``7_vt_swap``: setup +5.0
-ps at SS, hold −3.5 ps at FF, seven markers). The route repair, final and
-GDS stages did not run, and no sign-off, flat timing or project script ran
-on this run.
+The register whose pin stopped the first attempt was not changed by the
+round: no cell within 20 µm of it was added, resized or moved (a probe of
+the round up to its route). Its input net
+``u_spine.g_half[0].u_half.beam[128]`` kept its wires, so the router had
+worked out no access for that pin, and took the net up in the third
+iteration near a marker. The ECO now lists such a pin's net and runs the
+round again with that net routed again too (commit 25ab876, at most three
+attempts; the Makefile's ``run_eco``); the second attempt here is that run.
+
+The round's estimate (+40.1 ps) lay 22.4 ps from its extraction (+17.7 ps),
+against 65 ps in the first round. The seven markers were those of the first
+round, all on ``net11928`` at ``g_slice[5]``'s west edge.
+
+Route repair
+------------
+
+``net11928`` runs from the repair buffer ``wire11930`` (x 178.2, y 322.1
+µm) to ``u_spine.g_half[1].u_half.beam[73]`` (y 461.8 µm). Its global
+route, from the first round's incremental route, went up M7 in the gcell
+column x 181.26 to 181.83 µm, inside ``g_slice[5]`` (whose outline starts
+at x 181.224), and at y 329 down to M4 in that column and out across the
+slice's edge on M4: the global router counts M7 over a slice as free and
+changes layer in the same gcell. Neither ECO round routed the net again
+globally (the incremental router routes only nets whose pins change), so
+the detailed router met the same guide twice.
+
+The route repair now routes its marker nets again globally first, with M7
+blocked 1.2 µm (two gcells) inside every slice's pin edges for that pass
+only (commit ba971e4). The new guide of ``net11928`` runs up M5 in the
+spine (x 177.3 to 177.8 µm).
+
+::
+
+   7_route_fix  Routing: 1 nets named by the markers of 7_eco_2_drc.rpt
+                Routing: 1 nets routed again globally with M7 blocked 1.2 um inside the slices' pin edges (16 strips)
+                route: 50, 18, 18, 0 violations; Routing: 0 DRC markers left   (2411 s)
+   8_final      SS setup +17.5, FF hold +11.3; 718,380 filler cells   (212 s)
+   8_gds        (28 s)
+
+Top sign-off 8
+--------------
+
+``signoff run signoff/cfr_top.toml --only
+slack,electrical,clocks,routing,lvs,parasitics,corners,ir,placement,grid,gatesim,equiv
+-j 8 --out /var/cache/so-t21`` in the main checkout (commit ba971e4, its
+pending list), on this GDS with slice run 10 (13 minutes):
+
+::
+
+   PASS  equiv, placement, gatesim, grid, parasitics, corners, lvs, ir, routing (6 of 6)
+   FAIL  slack        36 of 37 items passed
+                      fail pending/*: nothing fails under the pending row cfr_top:slack: remove the row
+   FAIL  electrical   fail slew/func/SS: 6 pins over; worst _26338_/A 0.3655 ns (at most 0.32) (the same in shift)
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.059617 ns (at most 0.04069), out_iq[198]$_DFF_P_/CLK at 0.5852,
+                      mean 0.5255; 47 of 273 port registers over (0.054 at TT, 0.050 at FF)
+   figures: setup_slack_ns=0.017505 hold_slack_ns=0.011313
+   SIGNOFF FAIL cfr_top (not signed off): 9 passed; failed: slack, clocks, electrical
+
+Slack passes at every corner and mode (setup +17.5 ps at SS, hold +11.3
+ps at FF), the first top layout to do so; the check fails only on the
+pending row, which stays until the final layout. Routing and LVS pass, so
+the route repair removed the markers.
+
+The 47 late port registers are ``out_iq[128]`` to ``out_iq[140]`` and
+``out_iq[192]`` to ``out_iq[223]`` with ``out_valid[6]`` and
+``out_first[6]``, about 58 ps after the mean. Each has two delay cells
+ahead of it, which the first round put in: its rebalance moved the seven
+leaves that drive them one level up the tree (they were 41 to 45 ps late),
+and timed them with no wire on the new net, so they seemed up to 38.7 ps
+early, and the round's delay of early port registers (more than 20 ps
+before the mean) then delayed them. Extracted, the moved leaves also see
+138 ps of slew from ``clkbuf_5_0_0_clk_regs``. The first round now leaves
+the early registers to the next round when it moves leaves, and later
+rounds take such delay cells out (commit eedd61e); on this layout's
+extraction with the 14 cells out the port registers lie −28.7 to +7.4 ps
+from the mean on the estimate.
+
+The six slew pins, up to 366 ps against 320, are on spine nets of the row
+stations.
+
+Third round
+-----------
+
+(running at the time of this record)
 
 .. image:: top_run_21.png
-   :alt: Placement of top run 21 (the routed layout has no picture yet)
+   :alt: Routed top of top run 21 after the second ECO round and the route repair
+
+.. image:: top_run_21_place.png
+   :alt: Placement of top run 21
