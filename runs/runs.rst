@@ -399,13 +399,31 @@ them exist.
      -
    * - top run 21
      - top
-     - top run 20's global placement, wide nets split at placement; detailed route and the first ECO round with its swap (the second round's router stopped on DRT-1231)
-     - +5.0 after round 1's swap (−24.7 before it)
+     - top run 20's global placement, wide nets split at placement; three ECO rounds (the second in two attempts after DRT-1231), route repair with a new global route of the marker net, GDS
+     - +22.6 (the flow's extraction and sign-off alike; +5.0 after round 1, +17.7 after round 2)
      - 0
-     - −3.5 (FF)
+     - +11.3 (FF)
      - 0
-     - 7 router markers after round 1 (M6 and M4/M5 shorts at slice edges)
-     - 31,824 cells
+     - 0 router markers after the route repair (7 after rounds 1 and 2)
+     - 32,053 cells, SLVT 8.4%
+   * - top sign-off 8
+     - top
+     - slack, electrical, clocks, routing, lvs, equiv, gatesim and the layout groups on top run 21 after its second round and route repair
+     - +17.5
+     - 0
+     - +11.3 (FF)
+     -
+     - routing and LVS pass; electrical 6 slew pins over, port skew 59.6 ps
+     -
+   * - top sign-off 9
+     - top
+     - the same groups on top run 21 after its third round: every check passes on its items (slack fails only on its pending row)
+     - +22.6
+     - 0
+     - +11.3 (FF)
+     -
+     - routing and LVS pass
+     -
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -3,8 +3,11 @@ Top run 21
 
 Top run 20's global placement, then the Makefile's stages from placement
 with the flow of commit 951efbb (placement, clock tree, global and detailed
-route at 8 threads), extracted with that of e553f2e and repaired with that
-of 6b83191 (the ECO rounds at 9 threads), on the views of slice run 10. Two changes against top run 20:
+route at 8 threads), extracted with that of e553f2e, the first ECO round
+with that of 6b83191, the second with that of 25ab876, the route repair
+with that of ba971e4 and a third round with that of eedd61e (from the ECO on
+at 9 threads), on the views of slice run 10; final and GDS as at eedd61e.
+Two changes against top run 20:
 
 - Before the placement repair, every net of standard cells with more than
   32 loads is cut into groups of neighbouring loads, each with a BUFx8 of
@@ -164,7 +167,7 @@ Top sign-off 8
 
 ``signoff run signoff/cfr_top.toml --only
 slack,electrical,clocks,routing,lvs,parasitics,corners,ir,placement,grid,gatesim,equiv
--j 8 --out /var/cache/so-t21`` in the main checkout (commit ba971e4, its
+-j 8 --out /var/cache/so-t21`` in the main checkout (commit 25ab876, its
 pending list), on this GDS with slice run 10 (13 minutes):
 
 ::
@@ -203,7 +206,50 @@ stations.
 Third round
 -----------
 
-(running at the time of this record)
+A round of the ECO on the route repair's database and its extraction, with
+the flow of commit eedd61e (not a Makefile round: the Makefile runs two, and
+in a build from the first route the second round now does what this one
+did), then the swap, the route repair, final and GDS:
+
+::
+
+   7_extract_route_fix  (17 s)
+   7_eco_3      Clock: port registers -29.3 to 63.7 ps from the registers' mean of 560.8 ps on the extracted wires
+                Clock: 14 delay cells (clkdelay_ports_early_*) taken out ahead of late port registers
+                Clock: port registers -28.7 to 7.4 ps from the registers' mean after 14 delay cells taken out
+                Split: 2 nets over 32 loads, 4 buffers; repair_design: 12 buffers in 12 nets, 2 resized
+                setup repair: 18 resized, final +40.5 ps; hold repair: 3 buffers, +15.0 ps
+                77 cells added, resized or moved, on 191 nets
+                route of those nets: 1,786, 68, 34, 1, 1, 0 violations   (2753 s)
+   7_vt_swap_3  extracted: SS setup +22.6, FF hold +11.3; no cell swapped; SLVT 8.4% of 32,053 cells   (75 s)
+   7_route_fix_3  no marker, nothing routed   (2 s)
+   8_final      (224 s);  8_gds (28 s)
+
+The round's estimate (+40.5 ps) lay 17.9 ps from its extraction. Each of
+the three rounds split the same two nets, ``net10335`` and ``net10336``
+(the scan enables of output registers, 35 and 34 loads), and the next round
+found them whole again; why the split does not stay was not looked into.
+
+Top sign-off 9
+--------------
+
+The same command as top sign-off 8 (``--out /var/cache/so-t21c``, main
+checkout at commit 6719995 with its pending list), on this GDS (15
+minutes):
+
+::
+
+   PASS  equiv, placement, gatesim, parasitics, grid, electrical (13 of 13), corners, clocks (16 of 16),
+         ir, lvs, routing (6 of 6)
+   FAIL  slack        36 of 37 items passed
+                      fail pending/*: nothing fails under the pending row cfr_top:slack: remove the row
+   figures: cell_area_um2=5010.6 wire_length_um=7.173e+05 setup_slack_ns=0.022623 hold_slack_ns=0.011327
+   SIGNOFF FAIL cfr_top (not signed off): 11 passed; failed: slack
+
+Every check of the group passes on its items: slack at every corner and
+mode (setup +22.6 ps at SS, hold +11.3 ps at FF), the port registers'
+clock, slew and capacitance, routing and LVS. The ``cfr_top:slack`` and
+``cfr_top:record`` rows leave the pending list.
 
 .. image:: top_run_21.png
    :alt: Routed top of top run 21 after the second ECO round and the route repair
