@@ -9,9 +9,10 @@ builds both levels to GDS where they are not yet built, the slice first,
 and then copies every view into ``build/handoff/``. It also joins the two
 gate netlists into one flat netlist and writes ``MANIFEST``, which gives the
 size and SHA-256 of every file. The views listed here were collected from
-slice run 10 and top run 17. Top run 17 is not signed off, and its routing
-and LVS fail on four shorts of one net, so its views serve integration
-trials only.
+slice run 10 and top run 21. Top run 21's whole sign-off passes every
+check but drc, which stays open on the SRAM pins nested in the slices (a
+``tool:`` row of the pending list), so the top is not signed off and its
+views serve integration trials until it is.
 
 .. list-table::
    :header-rows: 1
@@ -56,22 +57,22 @@ trials only.
      - ``cfr_top.gds``
      - Layout, with the eight slices' layout merged in
      - ``make gds LEVEL=cfr_top``
-     - top run 17
+     - top run 21
    * - top
      - ``cfr_top.v``
      - Gate netlist without fill and tap cells, with the slices as instances
      - ``make final LEVEL=cfr_top``
-     - top run 17
+     - top run 21
    * - top
      - ``cfr_top.spef``
      - Parasitics of the top's own nets
      - ``make final LEVEL=cfr_top``
-     - top run 17
+     - top run 21
    * - top
      - ``cfr_top_func.sdc``, ``cfr_top_shift.sdc``
      - Constraints of the functional and the scan shift mode, with the port budgets
      - copied by ``make handoff``
-     - committed constraints, as read by top run 17
+     - committed constraints, as read by top run 21
    * - both
      - ``environment.sdc``
      - Uncertainty, derates, input drivers and output loads, read by every mode
@@ -81,12 +82,12 @@ trials only.
      - ``cfr_top_flat.v``
      - The top's and the slice's gate netlists in one file
      - ``make handoff``
-     - top run 17 and slice run 10
+     - top run 21 and slice run 10
    * - both
      - ``MANIFEST``
      - Size in bytes and SHA-256 of every other file
      - ``make handoff``
-     - top run 17 and slice run 10
+     - top run 21 and slice run 10
 
 Constraints
 ~~~~~~~~~~~
@@ -100,7 +101,7 @@ variable ``clock_tree_built`` to 1 before you read them, so that the arrival
 is measured on the built clock tree. The SDCs are copied from the checkout
 that runs ``make handoff``, so run it at a commit whose constraints are the
 ones the layout was built with. They have not changed since the commits of
-slice run 10 and top run 17.
+slice run 10 and top run 21.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -133,8 +134,8 @@ not place eight instances of ``cfr_slice`` with the same shapes on every
 layer as ``cfr_slice.gds``. ``MANIFEST`` is written only after every check
 has passed. ``make script-tests`` runs each of these checks on a bad input.
 
-On slice run 10 and top run 17 the flat netlist links with 77,248 cells in
-each slice instance and 649,952 instances in all. The top's ``cfr_slice``
+On slice run 10 and top run 21 the flat netlist links with 77,248 cells in
+each slice instance and 650,045 instances in all. The top's ``cfr_slice``
 cell holds 723,977 shapes on 14 layers and 211 child cells, as the slice's
 own GDS does.
 
@@ -156,7 +157,8 @@ builds the top through ``gds``, which takes hours. ``make signoff`` runs
 ``HANDOFF_NO_BUILD=1`` collects the views as ``build/cfr_slice`` and
 ``build/cfr_top`` hold them, without asking make for the stages. Use it for
 builds that make would run again because a stage script has changed since.
-The views above were collected in this way, because the stage scripts have
-changed since slice run 10 and top run 17 and neither run has the route
-repair stage that the flow now ends with. ``HANDOFF_SLICE``, ``HANDOFF_TOP``
+The views above were collected in this way (``make handoff
+HANDOFF_NO_BUILD=1``, 21 seconds, HANDOFF PASS with 16 views), because the
+stage scripts have changed since slice run 10 and top run 21, and top
+run 21's third ECO round is not a Makefile round. ``HANDOFF_SLICE``, ``HANDOFF_TOP``
 and ``HANDOFF_DIR`` point the collection at other folders.

@@ -24,8 +24,10 @@ Tool lines
                    repair_design: 530 buffers in 303 nets, 28 resized; setup repair: 78 resized, 4 buffers;
                    hold repair: 3 buffers
                    after repair and the incremental route: SS setup -9.0 (TNS -20.4), hold met   (3373 s)
-   7_route         held for about two hours while top run 21's routers ran, then running at the time of
-                   this record
+   7_route         held for about two hours while top run 21's routers ran; about an hour after it went
+                   on, the kernel stopped it for memory (status 137) beside top run 21's whole sign-off
+                   and a CI dry run, as it was set up to be the first process taken; started again from
+                   the global route, and running at the time of this record
 
 Against top placement 6 (the same clock-tree database, M6 blocked as well
 as M7 along the pin edges): before repair −101.2 against −91.2 ps, after
