@@ -490,5 +490,8 @@ State of this delivery
 ----------------------
 
 This delivery is not signed off. The slice passes its whole sign-off (slice
-run 10). The top of top run 17 has open items in timing, routing and DRC,
-which ``signoff/pending`` and the README list with their figures.
+run 10). The top's latest layout, top run 21, passes every check of its
+whole sign-off but drc, which stays open on the SRAM pins nested in the
+slices as a ``tool:`` row of ``signoff/pending``; the README lists it with
+its figures. The clock arrivals and the other figures above that name top
+run 17 were not measured again on top run 21.

@@ -424,6 +424,15 @@ them exist.
      -
      - routing and LVS pass
      -
+   * - top sign-off 10
+     - top
+     - the whole command with ``--record`` on top run 21: SIGNOFF OPEN, 28 checks pass, drc open on its ``tool:`` row
+     - +22.6
+     - 0
+     - +11.3 (FF)
+     -
+     - M4.S.2 116, M4.W.3 4,732 markers on 558 of 2,790 windows, all on SRAM pins in the slices
+     - 491 mW
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

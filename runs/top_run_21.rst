@@ -251,6 +251,85 @@ mode (setup +22.6 ps at SS, hold +11.3 ps at FF), the port registers'
 clock, slew and capacitance, routing and LVS. The ``cfr_top:slack`` and
 ``cfr_top:record`` rows leave the pending list.
 
+Top sign-off 10
+---------------
+
+The whole command with ``--record`` in the main checkout at commit
+0c17ef6, whose pending list no longer holds the slack and record rows, on
+this GDS with slice run 10 (``signoff run signoff/cfr_top.toml -j 8
+--record``, 80 minutes, beside flat timing, a detailed route of top run 22
+and a CI dry run):
+
+::
+
+   PASS  lock, size, structure, design, crossings, equiv, coverage, bench, grid, gatesim, parasitics,
+         electrical, slack (36 of 36), placement, corners, power, macros, rtl, clocks, constrained,
+         exceptions, sdc, ir, routing, lvs, mutants, levels, goals
+   OPEN  drc          3 of 5 items passed, 3722 s
+                      fail rule/M4.S.2: 116 markers, first at (316.73, 568.81)
+                      fail rule/M4.W.3: 4732 markers, first at (7.93, 379.06)
+                      note: the deck ran on 558 of the die's 2790 windows; --seed draws others
+                      note: 302406 markers lie in 19 rules that stock blocks break too, and are not judged
+   N/A   frozen, antenna, rebuilt, faults; record: 16 figures were written to runs/signoff.csv
+   figures: power_mw=491.01 setup_slack_ns=0.022623 hold_slack_ns=0.011327 cell_area_um2=5010.6
+            wire_length_um=7.173e+05 timed_endpoints=23908
+   SIGNOFF OPEN cfr_top (not signed off): 28 passed; open: drc
+
+Static drop 1.99% on VDD and 1.73% on VSS (at most 2%), 491 mW. Then
+``make drc-black-boxes`` on this run's markers:
+
+::
+
+   8 slices, 8 SRAMs in each, 8656 SRAM pin shapes on M4
+   markers: M4.S.2 116, M4.W.3 4732
+   DRC BLACK BOXES PASS: all 4848 markers lie within 0.1 um of an SRAM pin
+
+The same two rules as on top runs 18 and 19, with more markers on the
+windows drawn for this GDS, every one on an SRAM pin inside a slice: the
+``tool:`` row stands, tried again with the installed signoff 1.6d. It is
+the only open item of the top's sign-off, so the verdict is SIGNOFF OPEN,
+not PASS, and the top is not signed off. The other 2,232 windows were not
+drawn.
+
+Flat timing
+-----------
+
+``make flat-timing`` in the main checkout on this run's final netlist and
+SPEF with slice run 10's, its four runs one after the other beside the
+sign-off (37 minutes):
+
+::
+
+   FLAT TIMING PASS func SS
+   FLAT TIMING PASS func FF
+   FLAT TIMING PASS shift SS
+   FLAT TIMING PASS shift FF
+
+Every slice port group meets setup and hold in all eight places. The
+tightest are the candidates: ``g_slice[6]``'s with 39.5 ps of setup and
+``g_slice[4]``'s with 5.3 ps of hold; the sample outputs of ``g_slice[5]``
+keep 8.1 ps of hold (``doc/tables/budgets.rst``, generated from this run).
+The half stations' candidates into the centre meet setup by 22.6 and 23.8
+ps. The same four runs on the second round's layout passed as well.
+
+Project scripts
+---------------
+
+On this run's final netlist with slice run 10's, in the main checkout:
+
+::
+
+   make netlist-sim             NETLIST LATENCY PASS: round trip 8 cycles in every slice, latency 325 on all 64
+   make LEVEL=cfr_top scan-sim  SCAN PASS (34 chains, 5,124 shift cycles)
+   make four-state              FOUR-STATE PASS (6 slice outputs, 41 top outputs)
+   make LEVEL=cfr_top targets   TARGETS PASS (SLVT 8.4%, outline 443.232 x 617.760 um, notch, channels 8.64 um)
+
+The build folder of this run had no ``scan_chains.txt``, since its global
+placement was copied from top run 20's: the first scan run, on the second
+round's layout, failed for that (``no chain record``), and the file of top
+run 20, whose global placement this run shares (the same database
+checksum), was copied in for the runs above.
+
 .. image:: top_run_21.png
    :alt: Routed top of top run 21 after the second ECO round and the route repair
 
