@@ -424,6 +424,15 @@ them exist.
      -
      - routing and LVS pass
      -
+   * - top run 22
+     - top
+     - top placement 6's clock tree, then the flow of this session from global route; detailed route (the ECO rounds not run by this record)
+     - −9.0 after global route's repair (−101.2 before)
+     - −20.4
+     - met
+     - 0
+     - 0 router markers after 5 iterations
+     -
    * - top sign-off 10
      - top
      - the whole command with ``--record`` on top run 21: SIGNOFF OPEN, 28 checks pass, drc open on its ``tool:`` row

@@ -27,7 +27,8 @@ Tool lines
    7_route         held for about two hours while top run 21's routers ran; about an hour after it went
                    on, the kernel stopped it for memory (status 137) beside top run 21's whole sign-off
                    and a CI dry run, as it was set up to be the first process taken; started again from
-                   the global route, and running at the time of this record
+                   the global route: 9,807, 1,017, 530, 3, then 0 violations after 5 iterations   (4419 s)
+   7_extract, 7_eco  running at the time of this record
 
 Against top placement 6 (the same clock-tree database, M6 blocked as well
 as M7 along the pin edges): before repair −101.2 against −91.2 ps, after
@@ -35,5 +36,7 @@ repair −9.0 / −20.4 against −28.6 / −477 ps, and 56 against 69 minutes.
 Whether the blockage or the order of the repair's moves makes the
 difference after repair was not looked into.
 
-Not done in this record: detailed route, the ECO rounds, final, GDS and any
-sign-off. There is no picture yet.
+Its detailed route ended clean in 5 iterations, against 21 for top run 21
+(11,116 violations after the first pass there, 9,807 here). Not done in
+this record: the ECO rounds, final, GDS and any sign-off. There is no
+picture yet.

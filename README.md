@@ -26,7 +26,7 @@ shift, the four-state run and the layout targets pass on that layout.
 Top run 21 is not what the Makefile builds today (its placement and its
 first two ECO rounds ran with earlier flows, and its third round is not a
 Makefile round); top run 22, the current flow from global placement on,
-is routed in part, and `make signoff` from a clean checkout has not been
+is detail-routed and not yet through its ECO, and `make signoff` from a clean checkout has not been
 run.
 
 ## RTL freeze
@@ -162,7 +162,8 @@ Open (the drc row is the one row left in `signoff/pending`):
   made 47 port registers 58 ps late). Top run 21 ran three rounds, the
   last by hand; its rounds' estimates lay 65, 22 and 18 ps from their
   extractions. No build has yet run the current flow from the first route
-  to GDS: top run 22 does, and was in detailed routing at the time of this
+  to GDS: top run 22 does; its detailed route ended clean (0 markers in 5
+  iterations) and its first ECO round had not run at the time of this
   README.
 - Each ECO round splits the same two scan-enable nets of the output
   registers (`net10335` and `net10336`, 35 and 34 loads), and the next
