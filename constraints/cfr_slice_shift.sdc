@@ -73,7 +73,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # Chains never mix clocks, and the functional crossings keep the bound of the functional mode,
-# one clk period, for the handshake data and the Gray counts.
+# one clk period, for the handshake data and the status word.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.

@@ -81,9 +81,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
 # Ring writes cross in a two-phase handshake whose data is held while the request is open, and
-# the status and counts cross in two-stage synchronizers, Gray-coded where they count. Bounding
-# every crossing to one clk period keeps a Gray count to one bit in flight and lets the held data
-# settle before the synchronized request is seen.
+# the status word crosses in two-stage synchronizers beside a flag that is raised two clk cycles
+# before and after each change of the word. Bounding every crossing to one clk period lets the
+# held data settle before the synchronized request is seen, and keeps the bits of a changing
+# status word in flight only at ring edges that also see the flag.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.

@@ -171,12 +171,19 @@ module cfr_kernel_lane #(
         .digits (kernel_digits[20:0])
     );
 
+    // The reset clears both, since the slice ORs every lane's P1 tap into
+    // one multiplier and an idle lane must drive zero.
     always_ff @(posedge clk) begin
-        if (phase == 4'd6) begin
-            first_kernel <= first_on ? kernel_digits : '0;
-        end
-        if (phase == 4'd8) begin
-            second_kernel <= second_on ? kernel_digits : '0;
+        if (!rst_n) begin
+            first_kernel <= '0;
+            second_kernel <= '0;
+        end else begin
+            if (phase == 4'd6) begin
+                first_kernel <= first_on ? kernel_digits : '0;
+            end
+            if (phase == 4'd8) begin
+                second_kernel <= second_on ? kernel_digits : '0;
+            end
         end
     end
 

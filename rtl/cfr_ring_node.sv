@@ -27,6 +27,8 @@ module cfr_ring_node #(
 
     localparam int DEPTH = 4;
     localparam logic [3:0] ALL_SLICES = 4'd15;
+    // Status bits, clk_ok and the two Gray counts cross as one word
+    localparam int STATUS_WIDTH = 20;
 
     typedef struct packed {
         logic        commit;
@@ -78,9 +80,12 @@ module cfr_ring_node #(
 
     logic        ack_seen;
     logic        clk_ok_seen;
-    logic [7:0]  refused_gray_seen;
+    logic        clk_ok_ring;
+    logic [STATUS_WIDTH-1:0] status_seen;
+    logic [STATUS_WIDTH-1:0] status_kept;
+    logic [STATUS_WIDTH-1:0] status_ring;
+    logic        changing_seen;
     logic [7:0]  refused_ring;
-    logic [2:0]  status_seen;
     logic [7:0]  pulse_ring;
 
     // Clock domain
@@ -100,7 +105,12 @@ module cfr_ring_node #(
     logic [7:0]  refused_count;
     logic [7:0]  refused_next;
     logic [7:0]  refused_gray;
+    logic [7:0]  pulse_gray;
     logic [2:0]  status_clk;
+    logic [STATUS_WIDTH-1:0] status_now;
+    logic [STATUS_WIDTH-1:0] status_cross;
+    logic        changing;
+    logic [2:0]  steady_count;
 
     // Track packet framing
 
@@ -167,7 +177,7 @@ module cfr_ring_node #(
             16'h0300: read_value = {12'd0, node_id};
             16'h0301: read_value = {8'd0, refused_ring};
             16'h0302: read_value = {8'd0, dropped};
-            16'h0303: read_value = {12'd0, status_seen[2], ~clk_ok_seen, status_seen[1:0]};
+            16'h0303: read_value = {12'd0, status_ring[19], ~status_ring[16], status_ring[18:17]};
             16'h0304: read_value = {8'd0, pulse_ring};
             default: read_value = 16'd0;
         endcase
@@ -249,7 +259,7 @@ module cfr_ring_node #(
 
     // Count a flushed queue and a write that arrives during a clk reset
     always_comb begin
-        if (!clk_ok_seen) begin
+        if (!clk_ok_ring) begin
             drop_step = {5'd0, kept} + {7'd0, write_done};
         end else begin
             drop_step = {7'd0, drop_full};
@@ -265,7 +275,7 @@ module cfr_ring_node #(
             dropped <= dropped + drop_step;
             // Withdraw a request that the clk side did not answer before its
             // reset. A head it did answer is taken as done, not dropped.
-            if (!clk_ok_seen) begin
+            if (!clk_ok_ring) begin
                 count <= 3'd0;
                 waiting <= 1'b0;
             end else begin
@@ -285,7 +295,7 @@ module cfr_ring_node #(
     always_ff @(posedge ring_clk) begin
         if (!ring_ok) begin
             request <= 1'b0;
-        end else if (!clk_ok_seen) begin
+        end else if (!clk_ok_ring) begin
             request <= ack_seen;
         end else if (issue) begin
             request <= ~request;
@@ -318,65 +328,55 @@ module cfr_ring_node #(
         .q     (clk_ok_seen)
     );
 
-    cfr_sync #(
-        .WIDTH (8)
-    ) u_refused_sync (
-        .clk   (ring_clk),
-        .rst_n (ring_rst_n),
-        .d     (refused_gray),
-        .q     (refused_gray_seen)
-    );
-
-    cfr_sync #(
-        .WIDTH (3)
-    ) u_status_sync (
-        .clk   (ring_clk),
-        .rst_n (ring_rst_n),
-        .d     (status_clk),
-        .q     (status_seen)
-    );
-
-    // Convert refused count from Gray
-
-    always_comb begin
-        for (int i = 0; i < 8; i++) begin
-            refused_ring[i] = ^(refused_gray_seen >> i);
+    // The flush waits one ring cycle after clk_ok is seen to fall. The
+    // acknowledge of a write that finished at the reset edge leaves on the
+    // same clk edge as clk_ok and may be seen one ring edge later, so by then
+    // it has popped the head and the head is not counted as dropped.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            clk_ok_ring <= 1'b0;
+        end else begin
+            clk_ok_ring <= clk_ok_seen;
         end
     end
 
-    // Cross pulse count
+    // The status word crosses bit by bit, and changing marks the cycles in
+    // which its bits may land on different ring edges. A word seen while
+    // changing is set is replaced by the last one seen steady.
+    cfr_sync #(
+        .WIDTH (STATUS_WIDTH)
+    ) u_status_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (status_cross),
+        .q     (status_seen)
+    );
 
-    generate
-        if (SPINE) begin : g_pulse
-            logic [7:0] pulse_gray;
-            logic [7:0] pulse_gray_seen;
+    cfr_sync u_changing_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (changing),
+        .q     (changing_seen)
+    );
 
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    pulse_gray <= 8'd0;
-                end else begin
-                    pulse_gray <= pulse_count ^ (pulse_count >> 1);
-                end
-            end
-
-            cfr_sync #(
-                .WIDTH (8)
-            ) u_pulse_sync (
-                .clk   (ring_clk),
-                .rst_n (ring_rst_n),
-                .d     (pulse_gray),
-                .q     (pulse_gray_seen)
-            );
-
-            always_comb begin
-                for (int i = 0; i < 8; i++) begin
-                    pulse_ring[i] = ^(pulse_gray_seen >> i);
-                end
-            end
-        end else begin : g_no_pulse
-            assign pulse_ring = 8'd0;
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            status_kept <= '0;
+        end else if (!changing_seen) begin
+            status_kept <= status_seen;
         end
-    endgenerate
+    end
+
+    assign status_ring = changing_seen ? status_kept : status_seen;
+
+    // Convert the counts from Gray
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            refused_ring[i] = ^(status_ring[15:8] >> i);
+            pulse_ring[i] = SPINE ? ^(status_ring[7:0] >> i) : 1'b0;
+        end
+    end
 
     // Synchronize into clk domain
 
@@ -412,6 +412,51 @@ module cfr_ring_node #(
             status_clk <= 3'd0;
         end else begin
             status_clk <= {SPINE & commit_pending, busy, live_bank};
+        end
+    end
+
+    // The pulse count is Gray-coded while it counts
+    generate
+        if (SPINE) begin : g_pulse
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    pulse_gray <= 8'd0;
+                end else begin
+                    pulse_gray <= pulse_count ^ (pulse_count >> 1);
+                end
+            end
+        end else begin : g_no_pulse
+            assign pulse_gray = 8'd0;
+        end
+    endgenerate
+
+    // Hold the status word still while it crosses
+    // A change raises changing, reaches status_cross two clk cycles later and
+    // keeps changing raised two cycles more, so that every ring edge at which
+    // a bit of the word may still be in flight also sees changing. Both run
+    // through a clk reset, whose clearing of the word is itself a change.
+    assign status_now = {status_clk, clk_ok, refused_gray, pulse_gray};
+
+    always_ff @(posedge clk) begin
+        if (!ring_ok_seen) begin
+            status_cross <= status_now;
+            changing <= 1'b0;
+            steady_count <= 3'd0;
+        end else if (steady_count != 3'd0) begin
+            if (steady_count == 3'd2) begin
+                status_cross <= status_now;
+            end
+            if (steady_count == 3'd4) begin
+                changing <= 1'b0;
+                steady_count <= 3'd0;
+            end else begin
+                steady_count <= steady_count + 3'd1;
+            end
+        end else if (status_now == status_cross) begin
+            changing <= 1'b0;
+        end else begin
+            changing <= 1'b1;
+            steady_count <= 3'd1;
         end
     end
 

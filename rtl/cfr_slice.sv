@@ -204,6 +204,7 @@ module cfr_slice #(
     logic [7:0] period;
     logic [1:0] window_tag;
     logic       windows_on;
+    logic       window_closed;
     logic       live_bank;
     logic [3:0] busy_windows;
     logic       busy;
@@ -234,11 +235,15 @@ module cfr_slice #(
             period <= '0;
             window_tag <= '0;
             windows_on <= 1'b0;
+            window_closed <= 1'b0;
             live_bank <= 1'b0;
             busy_windows <= '0;
         end else begin
             period <= period_next;
             windows_on <= windows_on_next;
+            if (period_step && windows_on && period[2:0] == 3'd7) begin
+                window_closed <= 1'b1;
+            end
             if (period_step) begin
                 if (slot_strobe) begin
                     window_tag <= '0;
@@ -329,6 +334,7 @@ module cfr_slice #(
     end
 
     // Take the broadcast in its one cycle, 35 cycles after the window's last sample
+    // Only a window that has closed has a broadcast, so the take waits for the first.
     logic        beam_take;
     logic        pulse_take;
     logic        pulse_bank;
@@ -339,7 +345,7 @@ module cfr_slice #(
     logic        beam_take_count;
     logic        beam_take_next;
 
-    assign beam_take_next = windows_on_next && phase_next == 4'd1 && period_next[2:0] == 3'd2;
+    assign beam_take_next = window_closed && phase_next == 4'd1 && period_next[2:0] == 3'd2;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

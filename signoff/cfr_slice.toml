@@ -140,8 +140,8 @@ reason = "request toggle of the ring-to-clk handshake and the ring side's reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.acknowledge", "*.clk_ok", "*.refused_gray", "*.status_clk"]
-reason = "acknowledge toggle, the clk side's reset status, the Gray-coded refused count and the bank status bits, each into a two-stage synchronizer"
+from = ["*.acknowledge", "*.clk_ok", "*.status_cross", "*.changing"]
+reason = "acknowledge toggle, the clk side's reset status, and the status word with the flag that marks its changes, each bit into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
