@@ -109,6 +109,8 @@ module cfr_ring_node #(
     logic [2:0]  status_clk;
     logic [STATUS_WIDTH-1:0] status_now;
     logic [STATUS_WIDTH-1:0] status_cross;
+    logic [STATUS_WIDTH-1:0] status_diff;
+    logic        one_bit;
     logic        changing;
     logic [2:0]  steady_count;
 
@@ -431,11 +433,14 @@ module cfr_ring_node #(
     endgenerate
 
     // Hold the status word still while it crosses
-    // A change raises changing, reaches status_cross two clk cycles later and
-    // keeps changing raised two cycles more, so that every ring edge at which
-    // a bit of the word may still be in flight also sees changing. Both run
+    // A change of one bit, such as a Gray count's step, crosses at once. A
+    // change of more bits raises changing, reaches status_cross two clk
+    // cycles later and keeps changing raised two cycles more, so that every
+    // ring edge at which its bits may land apart also sees changing. Both run
     // through a clk reset, whose clearing of the word is itself a change.
     assign status_now = {status_clk, clk_ok, refused_gray, pulse_gray};
+    assign status_diff = status_now ^ status_cross;
+    assign one_bit = (status_diff & (status_diff - 1'b1)) == '0;
 
     always_ff @(posedge clk) begin
         if (!ring_ok_seen) begin
@@ -452,7 +457,8 @@ module cfr_ring_node #(
             end else begin
                 steady_count <= steady_count + 3'd1;
             end
-        end else if (status_now == status_cross) begin
+        end else if (one_bit) begin
+            status_cross <= status_now;
             changing <= 1'b0;
         end else begin
             changing <= 1'b1;
