@@ -41,7 +41,10 @@ if {$repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     repair_design -verbose
     repair_setup
     repair_timing -hold -hold_margin 8 -verbose
-    set full_route [expr {[info exists full_route_after_repair] && $full_route_after_repair}]
+    # Route every net again after repair unless the level asks for the incremental route. The
+    # slice's incremental route after repair stopped on congestion (GRT-0116) on the RTL of
+    # commit 504f4d3, where its first route had cleared all overflow in two extra iterations.
+    set full_route [expr {![info exists full_route_after_repair] || $full_route_after_repair}]
     if {!$full_route} {
         route_globally -start_incremental
     }
