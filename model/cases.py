@@ -5,8 +5,8 @@ import math
 import numpy as np
 
 from cfr_model import (ALL_SLICES, BUSY_WINDOWS, MARGIN, RATIO_LOW, SLOT_SYNC_DELAY, SPINE_NODE, WINDOW_CYCLES,
-                       Case, SpecError, clipping_error, cmul, commit_gap, data_word, error_scale, ring_to_clk_high,
-                       ring_to_clk_low, run)
+                       Case, SpecError, broadcast_word, clipping_error, cmul, commit_gap, data_word, error_scale,
+                       projection, ring_to_clk_high, ring_to_clk_low, run, scale)
 
 SLOT = 16
 MU_ONE = 32768
@@ -1097,10 +1097,132 @@ def rank_events(b, start, slots, parts=(1,)):
             event += 1
 
 
+# rst_n while a lane applies P1 taps, and a broadcast before the first window
+
+def tail_kernel():
+    # taps 20 to 23 are the P1 taps of a pulse at offset 7
+    kernel = kernel_table(1, peak=1.5)
+    kernel[20:24] = [(3300, -2400), (-2900, 2700), (3800, 1500), (-2500, -3200)]
+    return kernel
+
+
+# window: offset, before the reset and after it
+LANE_BEFORE = {2: 2, 3: 7}
+LANE_AFTER = {1: 5, 5: 6, 9: 7, 13: 6}
+
+
+def build_reset_lane(level):
+    b = start_builder("reset_lane", level, 26)
+    if level == "slice":
+        rewritten = "the threshold is written again, a slot strobe makes bank 1 live"
+    else:
+        rewritten = "the threshold, step size and slot_windows are written again and bank 1 committed"
+    b.description = ("Background at A/5 and bank 1 with kernel taps 20 to 23 of about 1.0. Peaks at "
+                     "window 2 offset 2 (lane 0) and window 3 offset 7 (lane 1), then rst_n for 64 "
+                     f"cycles from {10 + (b.case.latency + 8) % 10} cycles after the lane 1 pulse is "
+                     "armed, while it still owes P1 taps 21 to 23. After the release "
+                     f"{rewritten} without rewriting the weights and kernels, a few peaks pass uncut, "
+                     "and the new slot has peaks 31 to 33 periods apart at "
+                     "offsets 5 to 7, which go to lane 0 and apply P1 taps.")
+    b.config(1, kernel=tail_kernel())
+    first = b.quiet_period(8)
+    slices = b.case.slices
+    b.case.slot(first, 1)
+    arm = first + 8 * 3 + 15
+    count = arm + 7 - (first - 4)
+    b.stream(first - 4, count)
+    b.noise(first - 4, count, THRESHOLD / 5)
+
+    # two pulses, the second armed on lane 1 just ahead of the reset
+    for w, o in LANE_BEFORE.items():
+        period = first + 8 * w + o
+        b.peak(period, (3 * w) % slices, (2 * w) % 8, 1.5 * THRESHOLD, phase=0.9 * w)
+        b.checks.append(("pulse", period))
+    rst_assert = 10 * arm + 10 + (b.case.latency + 8) % 10
+    rst_release = rst_assert + 64
+    b.case.rst = (rst_assert, rst_release)
+
+    # status after the release, then bank 1 again
+    b.wait_clk(rst_release + 150)
+    status_reads(b, [reader(b)], [0x303, 0x301])
+    if level == "top":
+        status_reads(b, [SPINE_NODE], [0x304, 0x303])
+    b.config(1, memories=False)
+    restart = (rst_release + 16 + 9) // 10
+    start = b.quiet_period(8)
+    b.case.slot(start, 1)
+    b.case.slot(start + SLOT * 8, 1)
+
+    # pass-through ahead of the new slot, then pulses with P1 taps
+    count = start + SLOT * 8 + 8 - restart
+    b.stream(restart, count)
+    b.noise(restart, count, THRESHOLD / 5)
+    for period in range(restart + 2, start - 4, 7):
+        b.peak(period, period % slices, period % 8, 2.5 * THRESHOLD)
+    for w, o in LANE_AFTER.items():
+        period = start + 8 * w + o
+        b.peak(period, (w + 1) % slices, (3 * w) % 8, 1.5 * THRESHOLD, phase=0.6 * w)
+        b.checks.append(("pulse", period))
+    b.wait_clk(10 * (start + SLOT * 8) + 400)
+    if level == "top":
+        status_reads(b, [SPINE_NODE], [0x304])
+    status_reads(b, [reader(b)], [0x301, 0x302])
+    return b, first, start
+
+
+def finish_reset_lane(level):
+    b, first, start = build_reset_lane(level)
+    case = b.finish()
+    result = run(case)
+
+    # check the lanes that the case is built on
+    pulses = {pulse["peak"]: pulse for pulse in result.pulses}
+    held = pulses.get(first + 8 * 3 + LANE_BEFORE[3])
+    if held is None or held["lane"] != 1 or not 10 * held["arm"] < case.rst[0] < 10 * (held["peak"] + 11):
+        raise SpecError(f"{case.name}: no lane 1 pulse with P1 taps due at the reset")
+    after = [pulses[p] for p in sorted(pulses) if p >= start]
+    if not after or after[0]["lane"] != 0:
+        raise SpecError(f"{case.name}: the first pulse after the reset is not on lane 0")
+    return case
+
+
+def build_early_broadcast(level):
+    b = start_builder("early_broadcast", level, 27)
+    b.description = ("Background at A/5 from 24 periods before the first slot strobe, with a peak of "
+                     "2A at period s0 - 10. A valid broadcast (lane 0, offset 0, large beta) is on beam "
+                     "in cycle 2 of period s0 + 3, the take cycle of periods s0 - 8 to s0 - 1, which "
+                     "are no window, so the slice ignores it and those samples pass unchanged. The "
+                     "first window has a winner of 1.3A at offset 1, which tap 21 of that pulse would "
+                     "have moved. Later windows have pulses.")
+    if level != "slice":
+        raise SpecError("early_broadcast: the top drives no beam port")
+    b.config(1, kernel=tail_kernel())
+    first = b.quiet_period(8)
+    s0 = first + 24
+    count = 24 + SLOT * 8 + 8
+    b.stream(first, count)
+    b.noise(first, count, THRESHOLD / 5)
+    b.case.slot(s0, 1)
+    b.case.slot(s0 + SLOT * 8, 1)
+
+    # a broadcast like a winner of about 2.1A on antenna 2
+    betas = scale(projection((12000, 4000), THRESHOLD, weight_table(1)[2]), MU_ONE)
+    b.case.stray_beams.append((10 * (s0 + 3) + 2, broadcast_word(1, 1, 1, 0, 0, betas)))
+    b.peak(s0 - 10, 0, 2, 2.0 * THRESHOLD, phase=0.3)
+    b.peak(s0 + 1, 0, 2, 1.3 * THRESHOLD, phase=1.9)
+    for w, o in {2: 3, 5: 6, 9: 1, 12: 5}.items():
+        period = s0 + 8 * w + o
+        b.peak(period, 0, (5 * w) % 8, 1.5 * THRESHOLD, phase=0.7 * w)
+        b.checks.append(("pulse", period))
+    b.wait_clk(10 * (s0 + SLOT * 8) + 400)
+    status_reads(b, [reader(b)], [0x303])
+    return b.finish()
+
+
 SLICE_RUNS = ["workload", "ring_banks", "reset_clk", "reset_ring", "reset_both", "limits",
-              "peak_sign", "tag_wrap", "kmiss", "rerank"]
+              "peak_sign", "tag_wrap", "kmiss", "rerank", "reset_lane", "early_broadcast"]
 TOP_RUNS = ["workload", "ring_banks", "backtoback", "reset_clk", "reset_ring", "reset_both",
-            "limits", "peak_sign", "lane_reuse", "slot_edge", "low_threshold"]
+            "limits", "peak_sign", "lane_reuse", "slot_edge", "low_threshold", "reset_lane"]
 
 
 def build(name, level):
@@ -1132,6 +1254,10 @@ def build(name, level):
         return build_lane_reuse(level)
     if name == "slot_edge":
         return build_slot_edge(level)
+    if name == "reset_lane":
+        return finish_reset_lane(level)
+    if name == "early_broadcast":
+        return build_early_broadcast(level)
     raise ValueError(name)
 
 

@@ -192,6 +192,8 @@ class Case:
         self.description = ""
         self.checks = []
         self.preload = None
+        # slice only: broadcasts on beam before the first take cycle, which the slice ignores
+        self.stray_beams = []
 
     def stream(self, start_period, count):
         self.valid[start_period:start_period + count] = True
@@ -264,6 +266,7 @@ class Result:
         self.refused_lane = 0
         self.refused_writes = []
         self.dropped_writes = []
+        self.stray_beams = []
 
 
 class Simulator:
@@ -727,7 +730,22 @@ class Simulator:
             res.mu_end = list(case.slice_mu)
             res.slot_windows_end = case.slice_slot_windows
         self.prove_margins()
+        self.check_stray_beams()
         return res
+
+    def check_stray_beams(self):
+        case = self.case
+        if not case.stray_beams:
+            return
+        if case.level != "slice" or not self.slot_periods:
+            raise SpecError(f"{case.name}: stray broadcasts need a slice case with a slot")
+        # the first window after the first slot strobe has the first take cycle
+        first_take = 10 * (self.slot_periods[0] + 7) + 7 + BEAM_DELAY
+        for cycle, _ in case.stray_beams:
+            if cycle >= first_take:
+                raise SpecError(f"{case.name}: stray broadcast at {cycle}, not before the first take cycle "
+                                f"{first_take}")
+        self.res.stray_beams = list(case.stray_beams)
 
     def prove_margins(self):
         case = self.case

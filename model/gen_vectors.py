@@ -120,7 +120,7 @@ def write_case(case, result, directory):
         candidates = [(cycle << 216) | word for cycle, node, word in result.candidates]
         files["cand.hex"] = write_hex(os.path.join(directory, "cand.hex"), 60, candidates)
 
-    beams = [(cycle << 200) | word for cycle, word in result.broadcasts]
+    beams = [(cycle << 200) | word for cycle, word in sorted(result.broadcasts + result.stray_beams)]
     files["beam.hex"] = write_hex(os.path.join(directory, "beam.hex"), 56, beams)
 
     ring = []
@@ -220,6 +220,7 @@ def check_case_files(directory, level):
     if not {c + latency for c in valid_in} >= valid_out:
         raise ValueError(f"{directory}: out_valid without a sample L cycles before")
     last = -1
+    first_strobe = None
     for word in stim:
         cycle = word >> (width + 4)
         ctrl = (word >> width) & 15
@@ -232,6 +233,8 @@ def check_case_files(directory, level):
         strobe = ctrl & 1 if level == "top" else (ctrl >> 2) & 1
         if strobe and cycle % 10 != (0 if level == "top" else 3):
             raise ValueError(f"{directory}: slot strobe at {cycle} off the grid")
+        if strobe and first_strobe is None:
+            first_strobe = cycle
     last = -1
     for word in expect:
         cycle = word >> width
@@ -246,9 +249,17 @@ def check_case_files(directory, level):
         for word in cand:
             if not (word >> 214) & 1:
                 raise ValueError(f"{directory}: candidate line without its valid bit")
+        # a broadcast without a candidate must come before the first window's take cycle, 35
+        # cycles after its last sample, which is 74 cycles after the strobe
+        first_take = first_strobe + 74 + 35 if first_strobe is not None else None
+        last = -1
         for word in beams:
-            if (word >> 200) - 7 not in cand_cycles:
-                raise ValueError(f"{directory}: broadcast at {word >> 200} without a candidate 7 cycles before")
+            cycle = word >> 200
+            if cycle <= last:
+                raise ValueError(f"{directory}: broadcast cycles not increasing at {cycle}")
+            last = cycle
+            if cycle - 7 not in cand_cycles and (first_take is None or cycle >= first_take):
+                raise ValueError(f"{directory}: broadcast at {cycle} without a candidate 7 cycles before")
     ring_cycles = [word >> 144 for word in ring]
     if any(b - a < 4 for a, b in zip(ring_cycles, ring_cycles[1:])):
         raise ValueError(f"{directory}: ring packets overlap")
@@ -299,9 +310,11 @@ In a cycle that stim.hex does not list, in_iq, in_slot and slot_sync[0] are 0 an
 slot_sync[1] keeps its last listed value. out_valid and out_first must be 0 outside
 out_stream.hex, and out_iq must be 0 in a valid cycle that expect.hex does not list.
 candidate[214] must be 0 outside cand.hex, and the slice bench drives `beam` to 0 outside
-beam.hex. Packets leave the ring in the order they were sent; compare words 0 to 2 exactly
-and word 3 under its mask. During a mid-run `rst_n`, out_valid must be 0 from the cycle after
-the assertion on.
+beam.hex. A slice broadcast with no candidate 7 cycles before it lies ahead of the first
+window's take cycle, so the slice must ignore it, and the count of broadcasts in
+params.hex leaves it out. Packets leave the ring in the order they were sent; compare
+words 0 to 2 exactly and word 3 under its mask. During a mid-run `rst_n`, out_valid must
+be 0 from the cycle after the assertion on.
 
 The latency L is 324 cycles at the slice and 325 at the top, whose sample outputs leave
 from a register beside the ports. A mid-run `rst_n` is asserted in a cycle where no
@@ -317,6 +330,15 @@ A commit that the generator cannot place before or after an in_slot register is 
 both sides, and the case is kept only if every file comes out the same. In top/ring_banks
 these commits are followed by a slot with no candidate.
 
+"""
+
+README_TAIL = """
+## Planted faults
+
+`faults/` holds patches that the sign-off's `faults` check plants in a copy of the
+project, each named under `[[fault]]` in a level's configuration with the check that must
+fail on it. `phase_count_no_reset.patch` lets the slice's phase counter run on through
+`rst_n`, which the slice run `reset_stream` catches (slice sign-off `faults`, 80 s).
 """
 
 
@@ -355,6 +377,7 @@ def main():
         handle.write("\n## Contents\n\n")
         for level, name, description, _ in summary:
             handle.write(f"- {level}/{name}: {description}\n")
+        handle.write(README_TAIL)
     total = sum(info["bytes"] for *_, info in summary)
     print(f"wrote {len(summary)} cases, {total} bytes")
     return 0

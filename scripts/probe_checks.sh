@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Hierarchical bench checks
 # The benches hold checks on internal registers behind CFR_PROBES (slices agreeing on the
-# live bank, the ring request toggle at a ring reset, a late ring status). The sign-off
-# builds leave them out, so this script builds both benches with them and runs every run.
+# live bank, the ring request toggle at a ring reset, a late ring status, a crossing bit that
+# arrives late). The sign-off builds leave them out, so this script builds both benches with them
+# and runs every run.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -25,11 +26,19 @@ build_bench() {
         tb/cfr_ring_driver.sv "tb/${level}_tb.sv" > "$out/$level.build.log" 2>&1
 }
 
-# Run every bench run of a level
+# Run every bench run of a level, and every case folder that the design's run list leaves out
+# The sign-off's bench takes at most 12 runs a level, so the later cases run here only.
 run_bench() {
     local level=$1
     local runs
-    runs=$(python3 -c "import json,sys; print(' '.join(a.split('=')[1] for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "designs/$level.json")
+    runs=$(python3 - "designs/$level.json" "tests/cases/${level#cfr_}" <<'LIST'
+import json, os, sys
+runs = [a.split('=')[1] for a in json.load(open(sys.argv[1]))['bench']['plusargs']]
+runs += sorted(name for name in os.listdir(sys.argv[2])
+               if os.path.isdir(os.path.join(sys.argv[2], name)) and name not in runs)
+print(' '.join(runs))
+LIST
+)
     if [ -z "$runs" ]; then
         echo "Probes: FAIL $level has no bench runs"
         return 1

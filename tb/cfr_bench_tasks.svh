@@ -453,7 +453,7 @@
         cases = "tests/cases";
         void'($value$plusargs("cases=%s", cases));
         folder = {cases, "/", LEVEL_FOLDER, "/", test};
-        playback = test != "reset_sweep" && test != "reset_stream";
+        playback = test != "reset_sweep" && test != "reset_stream" && !skew_test(test);
         half_ps = int'(period_ns * 500.0);
         void'($urandom(seed));
 
@@ -477,6 +477,8 @@
             run_case();
         else if (test == "reset_stream")
             run_stream();
+        else if (skew_test(test))
+            run_skew();
         else
             run_sweep();
         report();

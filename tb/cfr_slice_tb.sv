@@ -68,6 +68,8 @@ module cfr_slice_tb;
 
     `include "cfr_bench_tasks.svh"
 
+    `include "cfr_slice_skew.svh"
+
     // candidate and broadcast files
     logic [239:0] cand_line [RING_LINES];
     logic [223:0] beam_line [RING_LINES];
@@ -384,6 +386,8 @@ module cfr_slice_tb;
         // Bypass the synchronizers once, then read unmapped addresses
         bypassed_reset();
         read_unmapped();
+        status_skew();
+        write_skew();
         end_sweep();
     endtask
 

@@ -18,6 +18,8 @@ module cfr_top_tb;
 
     `include "cfr_bench_tasks.svh"
 
+    `include "cfr_top_skew.svh"
+
     // generated stream for the reset sweep
     int           peak_slice [int];
     logic [271:0] history [HISTORY];
@@ -311,6 +313,7 @@ module cfr_top_tb;
         // Run the stream through the release of rst_n, then bypass the synchronizers once
         stream_releases();
         bypassed_reset();
+        status_skew();
         end_sweep();
     endtask
 

@@ -38,9 +38,11 @@ In a cycle that stim.hex does not list, in_iq, in_slot and slot_sync[0] are 0 an
 slot_sync[1] keeps its last listed value. out_valid and out_first must be 0 outside
 out_stream.hex, and out_iq must be 0 in a valid cycle that expect.hex does not list.
 candidate[214] must be 0 outside cand.hex, and the slice bench drives `beam` to 0 outside
-beam.hex. Packets leave the ring in the order they were sent; compare words 0 to 2 exactly
-and word 3 under its mask. During a mid-run `rst_n`, out_valid must be 0 from the cycle after
-the assertion on.
+beam.hex. A slice broadcast with no candidate 7 cycles before it lies ahead of the first
+window's take cycle, so the slice must ignore it, and the count of broadcasts in
+params.hex leaves it out. Packets leave the ring in the order they were sent; compare
+words 0 to 2 exactly and word 3 under its mask. During a mid-run `rst_n`, out_valid must
+be 0 from the cycle after the assertion on.
 
 The latency L is 324 cycles at the slice and 325 at the top, whose sample outputs leave
 from a register beside the ports. A mid-run `rst_n` is asserted in a cycle where no
@@ -68,6 +70,8 @@ these commits are followed by a slot with no candidate.
 | slice | tag_wrap | 7844 | 89 | 14 | 20 | 72072 |
 | slice | kmiss | 9164 | 89 | 20 | 20 | 71294 |
 | slice | rerank | 7844 | 89 | 16 | 16 | 9517 |
+| slice | reset_lane | 8608 | 94 | 7 | 8 | 69598 |
+| slice | early_broadcast | 7403 | 90 | 5 | 6 | 45013 |
 | top | workload | 9223 | 100 | 16 | - | 307925 |
 | top | ring_banks | 33405 | 268 | 35 | - | 578822 |
 | top | backtoback | 14315 | 229 | 7 | - | 166527 |
@@ -79,6 +83,7 @@ these commits are followed by a slot with no candidate.
 | top | lane_reuse | 8682 | 93 | 16 | - | 153010 |
 | top | slot_edge | 33061 | 93 | 132 | - | 1397351 |
 | top | low_threshold | 18952 | 93 | 64 | - | 617670 |
+| top | reset_lane | 9518 | 103 | 7 | - | 348903 |
 
 ## Contents
 
@@ -92,6 +97,8 @@ these commits are followed by a slot with no candidate.
 - slice/tag_wrap: Peaks in the last period of a window (offset 7) every second window, so each lane takes a pulse every 32 periods, the length of the delay line and of the window tag; some peaks at offset 0; noise at A/4.
 - slice/kmiss: A peak of 3A at offset 7 of a window, and in the next window eight samples of 1.02A to 1.1A at periods 3 to 6 and one of 0.5A at period 0 whose phase is opposite to the first pulse's tap; the pulse raises it to about 1.4A, above the kept eight, and the detector misses it. Repeated in three windows. Then two slots of eight samples of equal s >> 16 in every second window, so that the picking order alone decides the candidate.
 - slice/rerank: Zero background, weights with orthogonal rows and a kernel whose taps 13 to 19 are 0.6. A peak of 5A at offset 7 of a window, and in the next window a sample of 1.3A at offset 0 on antenna 0 followed by one to seven larger samples on the peak's antenna that the pulse lowers below A. With no larger sample, antenna 0 is the peak's antenna and the pulse's tap takes the sample to 1.3A. That sample wins after the correction from each place of the kept eight in turn.
+- slice/reset_lane: Background at A/5 and bank 1 with kernel taps 20 to 23 of about 1.0. Peaks at window 2 offset 2 (lane 0) and window 3 offset 7 (lane 1), then rst_n for 64 cycles from 12 cycles after the lane 1 pulse is armed, while it still owes P1 taps 21 to 23. After the release the threshold is written again, a slot strobe makes bank 1 live without rewriting the weights and kernels, a few peaks pass uncut, and the new slot has peaks 31 to 33 periods apart at offsets 5 to 7, which go to lane 0 and apply P1 taps.
+- slice/early_broadcast: Background at A/5 from 24 periods before the first slot strobe, with a peak of 2A at period s0 - 10. A valid broadcast (lane 0, offset 0, large beta) is on beam in cycle 2 of period s0 + 3, the take cycle of periods s0 - 8 to s0 - 1, which are no window, so the slice ignores it and those samples pass unchanged. The first window has a winner of 1.3A at offset 1, which tap 21 of that pulse would have moved. Later windows have pulses.
 - top/workload: Noise on every antenna (sigma A/2.6 per component) and one peak of 1.2A to 1.8A per slice in every window, two slots of 16 windows with bank 1.
 - top/ring_banks: Slots of 16 windows written over the ring, different weights, kernels and thresholds in the two banks (bank 0 with kernel taps over the whole 14-bit range), writes refused in the busy and the live bank and counted, commits and status reads across slot boundaries. At the change to bank 0 the last legal pulse of the bank 1 slot still reads its pattern at P2, while every tap of bank 1's pattern is rewritten from the boundary on: the writes are refused while the bank is busy and accepted after it, and a later bank 1 slot uses the new pattern. Before that slot, four writes to slice 7 are followed 32 ring cycles later by the commit, which executes shortly before the boundary, and slice 7's refused count is read. Then pairs of slots of four windows, each with a commit to the other bank that executes well after the first in_slot, well before it, or within a few cycles of it. Where the model cannot tell the boundary, the first slot of the pair has no candidate and both outcomes give the same vectors.
 - top/backtoback: Weights of bank 1 sent back to back to every slice, then again back to back to slices 2 and 5 alone with their own array phases, then a slot with peaks in every slice.
@@ -103,6 +110,7 @@ these commits are followed by a slot with no candidate.
 - top/lane_reuse: Zero background. Large peaks in every window at offsets that meet the lane rule exactly (gaps of 24 periods take the lane, 23 do not), with a refused winner beside a smaller peak in another slice, then a slot with a peak in every window.
 - top/slot_edge: Zero background. Peaks in the first two and last two windows of three slots at the offsets where the slot rule changes (window 1 offsets 3 and 4, window 14 offsets 4 and 5), with peaks in other slices in the refused windows. Then slots in which one slice at a time holds eight samples of equal s >> 16, so that the picking order alone decides the winner (pairs with equal s and pairs whose later sample is larger).
 - top/low_threshold: Zero background, a threshold of 19 (binary 10011) and weights near full scale. Every slice in turn has 8 winners below 128 at offset 0, where the normalizing shift is 9 to 11 and the low bits of A r1 reach h. Each winner is chosen so that h one unit larger (half of them) or one unit smaller (the other half) would change a beam coefficient. Kernel taps 20 to 23 are zero, so the windows between winners stay below the threshold.
+- top/reset_lane: Background at A/5 and bank 1 with kernel taps 20 to 23 of about 1.0. Peaks at window 2 offset 2 (lane 0) and window 3 offset 7 (lane 1), then rst_n for 64 cycles from 13 cycles after the lane 1 pulse is armed, while it still owes P1 taps 21 to 23. After the release the threshold, step size and slot_windows are written again and bank 1 committed without rewriting the weights and kernels, a few peaks pass uncut, and the new slot has peaks 31 to 33 periods apart at offsets 5 to 7, which go to lane 0 and apply P1 taps.
 
 ## Planted faults
 
