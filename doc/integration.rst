@@ -276,10 +276,13 @@ Clocks
 ------
 
 ``clk`` (813.8 ps) enters on the north edge at the spine and ``ring_clk``
-(10 ns) on the west edge. They are asynchronous, and every crossing between
-them is inside the ring nodes. The slice's timing views carry its clock
-insertion delay as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path``.
+(10 ns or longer) on the west edge. They are asynchronous, and every crossing
+between them is inside the ring nodes. A ring write crosses to ``clk`` in a
+two-phase handshake, and the node's status crosses back as one word beside a
+flag that the ``clk`` side raises around each change of several bits, as the
+specification describes in *Ring to clk crossing*. The slice's timing views
+carry its clock insertion delay as the clock pins' ``min_clock_tree_path``
+and ``max_clock_tree_path``.
 
 .. list-table:: Slice clock insertion delay in ps (slice run 10)
    :header-rows: 1
@@ -370,15 +373,17 @@ either reset is asserted.
      - Minimum length
      - After the release
    * - ``rst_n``
-     - 64 ``clk`` cycles
-     - Samples in the first two cycles may be ignored. Give no ``in_first``
-       in the last five cycles before the release, or antenna 0 of the next
-       period is lost as well. A ring write that reaches a node in the first
-       three ring cycles may be dropped and counted.
+     - 64 ``clk`` cycles and five ``ring_clk`` cycles
+     - A sample on ``in_iq`` or an ``in_slot`` in the cycle in which ``rst_n``
+       rises or in the next cycle may be ignored. Give no ``in_first`` in the
+       last five cycles before the release, or antenna 0 of the next period
+       that carries samples is lost as well. A ring write that reaches a node
+       in the first four ring cycles may be dropped and counted.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Begin the first packet at least three ring cycles after the release,
-       with ``ring_in_valid`` low in the cycle before it.
+       counted in whole ``ring_clk`` cycles from the first rising edge after
+       it, with ``ring_in_valid`` low in the cycle before it.
 
 After ``rst_n`` bank 0 is live, both thresholds are 0xFFFF, both step sizes
 are 0 and ``slot_windows`` is 7,680, so no sample is cut until software has
@@ -421,8 +426,8 @@ switch a bank as follows:
    live to the slices, and its step size to the spine. A write to the live
    bank, or to any bank in the eight windows after a change of bank, is
    refused and counted.
-3. Leave at least 32 ring cycles between the last word of the last write and
-   the first word of the commit. The spine is the first node on the ring and
+3. Leave at least 32 ring cycles from the last word of the last write to the
+   first word of the commit. The spine is the first node on the ring and
    executes the commit before the writes ahead of it reach the slices, and a
    write that finds its bank live is refused. The model needs 19 ring
    cycles, so 32 leaves margin for the crossing of every node.
@@ -430,8 +435,8 @@ switch a bank as follows:
    at the first ``in_slot`` that the spine registers after the commit has
    executed, in every slice at once.
 5. Read each node's refused count (0x301), dropped count (0x302) and status
-   (0x303) to confirm the load. A status read returns a value at most three
-   ring cycles old.
+   (0x303) to confirm the load. How old a status read can be is given in
+   *Peak canceller interface*, *Colliding requests*.
 
 A write to one node crosses to ``clk`` in at most 3 ring cycles, and a
 kernel write in at most 4, because it waits for the one cycle of each sample

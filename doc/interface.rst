@@ -60,7 +60,7 @@ east side for odd s. Its antenna k is antenna 8s + k of the radio.
    * - ``ring_clk``
      - in
      - west
-     - Ring clock, 100 MHz, asynchronous to ``clk``
+     - Ring clock, 100 MHz or slower, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - west
@@ -144,7 +144,8 @@ east side (MY), so its east edge always faces the spine.
    * - ``slot_sync[1:0]``
      - in
      - east
-     - Bit 0: slot strobe, bit 1: live bank of the slot that starts
+     - Bit 0: slot strobe, bit 1: live bank of the slot that starts. Bit 1
+       is read only in the cycle in which bit 0 is high.
    * - ``ring_in_data[15:0]``, ``ring_in_valid``
      - in
      - east
@@ -186,12 +187,15 @@ Loop timing
 ~~~~~~~~~~~
 
 The candidate of a window is on ``candidate`` for exactly one cycle with its
-valid bit set, 28 cycles after the window's last sample was on ``in_iq``. A
-window that has no candidate gives a cycle with the valid bit clear at the
-same place, and the other fields then carry no meaning. The spine's
-broadcast for that window is on ``beam`` 7 cycles later, and the slice takes
-it only in that cycle. ``slot_sync[0]`` is high for one cycle, in cycle 3 of
-the first period of a slot, three cycles after ``in_slot`` at the top.
+valid bit set, 28 cycles after the window's last sample was on ``in_iq``.
+The valid bit is low in all other cycles. A window that has no candidate
+gives a cycle with the valid bit clear at the same place, and the other
+fields then carry no meaning. The spine's broadcast for that window is on
+``beam`` 7 cycles later, and the slice takes it only in that cycle. After
+``rst_n`` the slice takes no broadcast until its first window after the
+first slot strobe has closed, which is also the first window that the spine
+decides. ``slot_sync[0]`` is high for one cycle, in cycle 3 of the first
+period of a slot, three cycles after ``in_slot`` at the top.
 
 Candidate
 ~~~~~~~~~
@@ -291,8 +295,9 @@ leaves ``ring_out_data`` 9 ring cycles after it entered.
 A node executes a write or commit that names it and passes the packet on
 unchanged. A read that names a node is answered by that node, which replaces
 word 2 with zero, word 3 with the register's value and the operation with 3.
-A read of an address that is not readable returns zero. Every other packet
-passes unchanged. Writes to an address that is not mapped have no effect.
+A read that names node 15 passes unchanged. A read of an address that is not
+readable returns zero. Every other packet passes unchanged. Writes to an
+address that is not mapped have no effect.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -399,11 +404,14 @@ Spine registers
      -
      - Pulses granted by the centre, 8 bits, wraps, cleared by ``rst_n``
 
-A write to a banked register is refused when it names the live bank or when
-a bank is busy, which is the case for eight windows after every change of
-bank. A refused write has no effect and adds one to the refused count of the
-node that refused it. A write that reaches a node whose ``clk`` side is in
-reset, or whose queue is full, is dropped and adds one to the dropped count.
+Data bits that a register does not use are ignored, in the slice's
+registers as in the spine's. A write to a banked register is refused when it
+names the live bank or when a bank is busy. At every change of bank, the bank
+that was live is busy for 640 ``clk`` cycles from the node's slot strobe. A
+refused write has no effect and adds one to the refused count of the node
+that refused it. A write or commit that reaches a node whose ``clk`` side is
+in reset, or whose queue is full, is dropped and adds one to the dropped
+count.
 
 Colliding requests
 ------------------
@@ -416,9 +424,12 @@ Colliding requests
      - Outcome
    * - Ring write and slot boundary
      - A write is judged by the live bank and busy flag in the ``clk`` cycle
-       in which it executes. One that executes within one cycle of the
-       node's slot strobe may see either state. Either way it is refused or
-       executed as a whole, and never changes a bank that a window uses.
+       in which it executes. A slice's slot strobe is the cycle in which
+       ``slot_sync[0]`` is high, the spine's the cycle after ``in_slot``. A
+       write that executes within one cycle of the node's slot strobe, or of
+       the cycle 640 cycles later in which the busy time ends, may see either
+       state. Either way it is refused or executed as a whole, and never
+       changes a bank that a window uses.
    * - Commit and slot boundary
      - A commit takes effect at the first ``in_slot`` that the spine
        registers after the commit has executed. A commit in the same cycle as
@@ -437,14 +448,21 @@ Colliding requests
        edge at which the reset takes effect may still execute whole. A ring
        reset never makes a node execute a stale or repeated entry.
    * - Ring write and status read
-     - The order is free. A status read returns a value at most three ring
-       cycles old.
+     - The order is free. A read of the refused count, the status or the
+       pulse count returns a value that the register held at most three ring
+       cycles before the ring edge at which the node sends word 3, and never
+       a value that the register did not hold. A bank switch or a ``clk``
+       reset, which change several bits at once, can make the value up to
+       one ring cycle older when it comes within one ring cycle of another
+       change of these registers.
    * - Two writes to one address
      - Executed in ring order.
    * - Kernel write and lane read
      - The lanes read the other bank. Every kernel write waits for cycle 9 of
        the sample period, in which no lane reads the macro, so it executes up
-       to ten cycles after it reaches the ``clk`` side.
+       to ten cycles after it reaches the ``clk`` side. With no stream, the
+       phase counter runs on from the release of ``rst_n``, so a kernel write
+       still executes within ten cycles.
    * - Two pulses on one sample
      - Both taps are subtracted, the sum is exact and the result is clipped
        once.

@@ -28,13 +28,15 @@ ten cycles, cycles 0 to 7 carry antennas 0 to 7 and cycles 8 and 9 are empty.
 ``in_first`` is asserted in cycle 0 and ``in_valid`` in cycles 0 to 7 of every
 period of a running stream, and both are low in every cycle of a period that
 carries no samples. All eight slices receive their streams in the same cycle.
+Each slice's stream may pause on its own, on the common grid.
 
 ``in_slot`` is asserted in cycle 0 of the first sample period of a slot. A
 slot is a whole number of windows, and a window is eight sample periods (80
 cycles, 64 samples). Windows start at the slot boundary. The slot of the
 radio is 0.5 ms, which is exactly 7,680 windows. ``in_slot`` must be asserted
 only in cycle 0 of a period, and consecutive assertions must be a multiple of
-eight periods apart. Until the first ``in_slot`` after reset there are no
+eight periods apart. The first ``in_slot`` after ``rst_n`` may come in any
+period of the new grid. Until the first ``in_slot`` after reset there are no
 windows, nothing is cut and the samples pass unchanged.
 
 The first ``in_first`` after ``rst_n`` sets the 10-cycle grid of the stream.
@@ -252,8 +254,9 @@ Bank 0 is live after ``rst_n``. A commit to the spine names a bank, which
 becomes live at the next slot boundary. Only the spine executes a commit, and
 it sends the live bank to the slices with the slot strobe, so every slice
 changes bank at the same boundary. At a change of bank, the bank that was
-live becomes busy for eight windows (64 periods). A ring write to the live
-bank or to a busy bank is refused and counted in the node's status.
+live becomes busy for 640 ``clk`` cycles (eight windows) from the node's slot
+strobe. A ring write to the live bank or to a busy bank is refused and
+counted in the node's status.
 
 The busy time covers the kernel patterns as well as the weights. The last
 pulse of a slot has all 24 samples before the boundary, and its P2 taps are
@@ -263,11 +266,10 @@ periods after the boundary, well inside the 64 busy periods.
 The spine is the first node on the ring, so a commit executes there before
 the writes ahead of it on the ring have reached the slices. A write that is
 still queued in a slice when its bank goes live is refused. You must
-therefore leave at least 32 ring cycles between the last word of the last
-write and the first word of the commit. Every earlier write has then executed
-before the commit does. After ``rst_n`` both
-thresholds are 0xFFFF, which no sample reaches, so nothing is cut until
-software has loaded a bank and committed it.
+therefore leave at least 32 ring cycles from the last word of the last write
+to the first word of the commit. Every earlier write has then executed before
+the commit does. After ``rst_n`` both thresholds are 0xFFFF, which no sample
+reaches, so nothing is cut until software has loaded a bank and committed it.
 
 Cycle plan of the loop
 ----------------------
@@ -422,8 +424,8 @@ ten SRAM clock pins are taken off the net before the tree is built and hung
 on the nearest leaf of the register tree afterwards (the kernel SRAMs on their
 lane's gated branch), with that leaf's buffer raised to BUFx12f, so that the
 SRAMs are clocked with their registers and not from a separate macro tree
-ahead of them. ``ring_clk`` has a tree of its own for the 275 registers of
-the ring node. The tree is modelled on M5 wires.
+ahead of them. ``ring_clk`` has a tree of its own for the registers of the
+ring node (275 in slice run 10). The tree is modelled on M5 wires.
 
 The slice's insertion delay from its ``clk`` pin is 171 to 242 ps at SS and
 113 to 151 ps at FF in the views of the routed slice (slice run 10). Its
@@ -706,7 +708,7 @@ Clocks and resets
      - 813.8 ps
      - Top port, north edge at the spine
    * - ``ring_clk``
-     - 10 ns
+     - 10 ns or longer (100 MHz or slower)
      - Top port, west edge, asynchronous to ``clk``
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each is
@@ -716,9 +718,9 @@ from the synchronizer's output, and every clock gate is forced open while its
 domain is in reset.
 
 A reset of the ``clk`` domain alone clears the sample pipeline, the detector,
-the projection, the lanes, the spine, the live bank (to 0), the thresholds
-(to 0xFFFF) and the step sizes (to 0). The delay line and the memories keep
-their contents. The ring goes on passing packets. A write that arrives at a
+the projection, the lanes with the taps that they hold, the spine, the live
+bank (to 0), the thresholds (to 0xFFFF) and the step sizes (to 0). The delay
+line and the memories keep their contents. The ring goes on passing packets. A write that arrives at a
 node while its ``clk`` side is in reset is dropped and counted, and a
 transfer that was in flight is abandoned on both sides.
 
@@ -727,30 +729,34 @@ packet framing, write queue, request toggle and dropped count. Packets inside
 a node in reset are lost and ``ring_out_valid`` is low. The ``clk`` side
 abandons a transfer in flight and keeps running.
 
-No port accepts a transfer while the logic behind it is in reset: samples on
-``in_iq`` are ignored and ``out_valid`` is low while ``rst_n`` is asserted,
-and ring packets are neither forwarded nor executed while ``ring_rst_n`` is
-asserted. The reset synchronizers release their logic on the second edge
-after the pin rises, so a sample on ``in_iq`` in the first two cycles after
-``rst_n`` rises may be ignored. The first packet after ``ring_rst_n`` rises
-must begin at least three ring cycles after the release, with
+No port accepts a transfer while the logic behind it is in reset. Samples on
+``in_iq`` are ignored while ``rst_n`` is asserted, and ``out_valid`` and the
+valid bit of ``candidate`` are low from the first ``clk`` edge after
+``rst_n`` falls. Ring packets are neither forwarded nor executed while
+``ring_rst_n`` is asserted. The reset synchronizers release their logic on
+the second edge after the pin rises, so a sample on ``in_iq`` in the cycle in
+which ``rst_n`` rises or in the next cycle may be ignored, and so may an
+``in_slot`` in those cycles. The first packet after ``ring_rst_n`` rises must
+begin at least three ring cycles after the release, counted in whole
+``ring_clk`` cycles from the first rising edge after it, with
 ``ring_in_valid`` low in the cycle before it, because a node finds the start
 of a packet from an idle cycle. A packet that begins earlier is lost whole or
 passes whole, never in part, and so is a packet that follows it with no gap.
-A node's ring side sees the release of its ``clk`` side within three ring
+A node's ring side sees the release of its ``clk`` side within four ring
 cycles, and a write that arrives in that time may still be dropped and
 counted.
 
 A slice takes a period only from its ``in_first``. It registers ``in_first``
 without reset, so a period whose ``in_first`` comes in the cycle in which
-``rst_n`` rises or later keeps its phase, and only its samples in the first
-two cycles after the release may be ignored. A period whose ``in_first``
-comes in one of the last five cycles before ``rst_n`` rises is not taken,
-and its samples after the release are ignored. The slice then also ignores
-the first sample (antenna 0) of the next period, so ``out_valid`` and
-``out_first`` stay low in that sample's output cycle while antennas 1 to 7
-pass. To avoid that loss, give no ``in_first`` in the last five cycles
-before ``rst_n`` rises.
+``rst_n`` rises or later keeps its phase, and only its samples in the cycle in
+which ``rst_n`` rises and the next cycle may be ignored. A period whose
+``in_first`` comes in one of the last five cycles before ``rst_n`` rises is
+not taken, and its samples after the release are ignored. The slice then also
+ignores the first sample (antenna 0) of the next period that carries samples,
+so ``out_valid`` and ``out_first`` stay low in that sample's output cycle
+while antennas 1 to 7 pass. An ``in_slot`` in that period is taken. To avoid
+the loss, give no ``in_first`` in the last five cycles before ``rst_n``
+rises.
 
 The refused count and the spine's pulse count are kept on the ``clk`` side
 and cleared by ``rst_n`` alone. The dropped count is kept on the ring side
@@ -764,9 +770,11 @@ and cleared by ``ring_rst_n`` alone.
      - Minimum
      - Reason
    * - ``rst_n``
-     - 64 cycles of ``clk``
-     - Five ring cycles, so that every node's ring side sees the reset
-       through its two-stage synchronizer and drops its queue
+     - 64 cycles of ``clk`` and five cycles of ``ring_clk``
+     - Five ring cycles, which 64 ``clk`` cycles cover at 100 MHz, so that
+       every node's ring side sees the reset through its two-stage
+       synchronizer and empties its queue one ring cycle later, before the
+       ``clk`` side is released
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
      - The node's ``clk`` side sees the reset through its synchronizer and
@@ -793,6 +801,28 @@ which no lane uses for a read, so its transfer takes up to 14 ``clk`` cycles
 and 4 ring cycles. Back-to-back packets to one node bring one write every 4
 ring cycles, so the queue keeps pace with them indefinitely, with no margin
 for kernel writes. A write that finds the queue full is dropped and counted.
+
+The status that the ring side reads crosses the other way as one 20-bit
+word: the live bank, busy and commit-pending bits, ``clk_ok`` (the ``clk``
+side out of reset), and the refused and pulse counts in Gray code. Every bit
+of the word has a two-stage synchronizer. A change of one bit, such as a
+step of a Gray count, crosses as it comes, since a ring edge can only see it
+old or new. For a change of several bits (a bank switch, or the clearing at
+``rst_n``) the ``clk`` side raises a ``changing`` flag two ``clk`` cycles
+before the word changes and lowers it two ``clk`` cycles after. Every
+crossing is bounded to one ``clk`` period, so each ring edge at which the
+bits of such a change may land apart also sees the flag. While the
+synchronized flag is set, the ring side uses the last word that it saw
+steady.
+
+``clk_ok`` also has a synchronizer of its own for the queue, and the ring
+side acts on it one ring cycle after that synchronizer shows it. While this
+copy is low, the ring side empties its queue, adds the writes that it held
+or receives to the dropped count and withdraws a request that the ``clk``
+side has not answered. The acknowledge of a write that finishes at the reset
+edge leaves on the same ``clk`` edge as ``clk_ok`` and can arrive one ring
+edge later. The extra ring cycle lets it pop the head first, so that write
+counts as executed and not as dropped.
 
 Modes
 -----
