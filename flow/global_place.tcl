@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan.tcl
-if {[info exists place_script]} {
+set place_script $::env(FLOW_DIR)/$::env(LEVEL)_place.tcl
+if {[file exists $place_script]} {
     source $place_script
 }
 read_physical_views

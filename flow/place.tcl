@@ -3,7 +3,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/split.tcl
-if {[info exists place_script]} {
+set place_script $::env(FLOW_DIR)/$::env(LEVEL)_place.tcl
+if {[file exists $place_script]} {
     source $place_script
 }
 read_physical_views
