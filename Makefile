@@ -304,6 +304,12 @@ script-tests:
 	grep -q '^Hand-off: view cfr_slice_TT.lib is missing' build/scripts/handoff_missing.log
 	grep -q '^Hand-off: view cfr_top.spef is empty' build/scripts/handoff_missing.log
 	grep -q "^Hand-off: views cfr_slice.lef and cfr_slice_\*.lib come from '5_place'" build/scripts/handoff_missing.log
+	bash tests/cases/handoff_sdc/stand_in.sh build/scripts/handoff_sdc/views
+	! bash scripts/check_handoff_sdc.sh build/scripts/handoff_sdc/views cfr_slice func build/scripts/handoff_sdc/check \
+		| tee build/scripts/handoff_sdc.log
+	grep -q 'FAIL read_sdc: .* source of /opt/signoff/sdc.tcl, which is not a hand-off view' build/scripts/handoff_sdc.log
+	grep -q '^Hand-off SDC: cfr_slice_func holds set_input_delay [1-9][0-9]* as the flow reads it, set_input_delay 0 as handed off' \
+		build/scripts/handoff_sdc.log
 	! python3 scripts/flat_netlist.py $(SLICE_NETLIST) $(SLICE_NETLIST) build/scripts/flat_netlist_clash.v \
 		| tee build/scripts/flat_netlist_clash.log
 	grep -q '^FAIL module cfr_slice is defined 2 times' build/scripts/flat_netlist_clash.log

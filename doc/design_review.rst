@@ -7,8 +7,9 @@ floorplan, budgets across the boundaries and corners, the clock and power
 plans and the design's own hazards. A finding stands only with a failing
 case. Rows 1 to 12 come from the plan before the specification was written,
 and the specification carries their fixes. Rows 13 to 22 come from a reading
-of the specification itself, and rows 23 to 26 from a second reading of the
-plan against the design as built.
+of the specification itself, rows 23 to 26 from a second reading of the
+plan against the design as built, and rows 27 to 31 from cases worked at the
+ports of the built design and on its hand-off views.
 
 Section names in the Fix column are those of *Reserved-beam peak canceller*
 unless *Peak canceller interface* or *Top-level bus plan* is named. The last
@@ -209,6 +210,41 @@ or the first full pass (the routed database with extracted parasitics).
      - The request toggle is cleared one ring cycle after the ring status bit, so the ``clk`` side always sees the reset before the toggle moves (*Ring to clk crossing*). The case as first stated, with the status one ``clk`` cycle late, was already blocked, because a loaded entry executes only while the status is seen.
      - Slice and top ``+test=reset_ring`` with 12 more ring resets spread over the ``clk`` phase after odd numbers of writes, and in ``scripts/probe_checks.sh`` an assertion that the toggle never falls with the status, with the synchronized status held one or two ``clk`` cycles late. Seen to fail on the earlier ring node (a stale transfer finished at 3 of 12 resets).
      - trial netlist
+   * - 27
+     - A clk reset left a lane's held P1 tap in the shared multiplier
+     - Bank 1 with large taps is live and a lane-1 pulse from window w at offset o of 4 or more is applying P1 taps 27 − o to 23 when ``rst_n`` is asserted for 64 cycles. After the release the lanes' tap registers still hold that tap, and the slice ORs every lane's tap into the one P1 multiplier, so each later lane-0 pulse is subtracted wrongly on all eight antennas (31518 where 31514 is due) and the detector sees the wrong values.
+     - Serious
+     - The reset clears each lane's P1 and P2 tap registers (*Clocks and resets*).
+     - Slice and top ``reset_lane`` (bench vectors, run by ``scripts/probe_checks.sh``). Seen to fail on the earlier lane (58 mismatches at the slice, 1,329 at the top).
+     - trial netlist
+   * - 28
+     - A slice took a broadcast before its first window
+     - A valid broadcast in the take cycle of the eight periods before the first window after ``rst_n`` armed a pulse with n_P = s0 − 8, which cut samples that must pass unchanged and the first window's candidate.
+     - Moderate
+     - A slice takes a broadcast only once its first window after the first slot strobe has closed, the spine's own condition (*Peak canceller interface*, *Loop timing*).
+     - Slice ``early_broadcast`` (bench vectors, run by ``scripts/probe_checks.sh``). Seen to fail on the earlier slice (193 mismatches).
+     - trial netlist
+   * - 29
+     - A status read could return a value that the register never held
+     - At the slot boundary that makes a committed bank live, {pending 1, busy 0, live 0} becomes {0, 1, 1} in one ``clk`` cycle. With each bit in its own synchronizer, a ring edge inside their arrival skew captured {0, 0, 0}. The refused and pulse counts, cleared by ``rst_n`` in one step, had the same fault.
+     - Moderate
+     - The status bits, ``clk_ok`` and the counts cross as one word, and a change of several bits raises a flag around it that makes the ring side keep the last steady word (*Ring to clk crossing*).
+     - ``status_skew`` at the end of each level's ``reset_sweep`` in the probe build, with one bit of the word 700 ps late. Seen to fail on the earlier ring node at both levels.
+     - trial netlist
+   * - 30
+     - A write executed at the reset edge could also be counted as dropped
+     - A loaded write finishes at the first ``clk`` edge of ``rst_n``, where it executes and its acknowledge leaves with ``clk_ok``'s fall. When the ring side saw ``clk_ok`` a ring edge before the acknowledge, it emptied the queue with the executed head in it and counted it in 0x302.
+     - Moderate
+     - The ring side empties its queue one ring cycle after it sees ``clk_ok`` fall, so the acknowledge pops the head first (*Ring to clk crossing*).
+     - ``write_skew`` at the end of the slice's ``reset_sweep`` in the probe build, with the acknowledge late and then ``clk_ok`` late. Seen to fail on the earlier ring node with the acknowledge late.
+     - trial netlist
+   * - 31
+     - The handed-off SDC could not be read outside the build machine
+     - The four mode SDCs, copied unchanged, sourced the sign-off tool's Tcl by its installation path to find the mean clock arrival, so an integrator's STA session failed on the ``source`` or read the views without their port budgets.
+     - Moderate
+     - The hand-off writes each mode's SDC with every value resolved (*Hand-off views*).
+     - The hand-off's check (``scripts/check_handoff_sdc.sh``) reads each view in a fresh STA session with the hand-off views alone and compares its constraints with the flow's reading. Seen to fail on the copied SDCs in ``make script-tests`` (case ``handoff_sdc``); run on the slice's routed database of slice run 11 in both modes, not yet on the top.
+     - first full pass
 
 Rows 13 to 22 were checked against the RTL, the flow and the runs, and the
 specification now carries every fix as built. Rows 15, 16, 18, 19 and 22 were

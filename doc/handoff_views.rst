@@ -6,13 +6,17 @@ Hand-off views
 The peak canceller is handed to chip integration as the top ``cfr_top``
 with its eight copies of the antenna slice ``cfr_slice``. ``make handoff``
 builds both levels to GDS where they are not yet built, the slice first,
-and then copies every view into ``build/handoff/``. It also joins the two
-gate netlists into one flat netlist and writes ``MANIFEST``, which gives the
-size and SHA-256 of every file. The views listed here were collected from
-slice run 10 and top run 21. Top run 21's whole sign-off passes every
-check but drc, which stays open on the SRAM pins nested in the slices (a
-``tool:`` row of the pending list), so the top is not signed off and its
-views serve integration trials until it is.
+and then copies every view into ``build/handoff/``. It writes the SDC views
+from the final databases, joins the two gate netlists into one flat netlist
+and writes ``MANIFEST``, which gives the size and SHA-256 of every file. The
+views listed here were collected from slice run 10 and top run 21. That
+collection was made before the hand-off wrote its own SDC views, so it
+holds the committed SDCs copied unchanged, which read the sign-off tool's
+Tcl by its installation path. Collect the views again to replace them. Top
+run 21's whole sign-off passes every check but drc, which stays open on the
+SRAM pins nested in the slices (a ``tool:`` row of the pending list), so
+the top is not signed off and its views serve integration trials until it
+is.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +54,9 @@ views serve integration trials until it is.
      - slice run 10
    * - slice
      - ``cfr_slice_func.sdc``, ``cfr_slice_shift.sdc``
-     - Constraints of the functional and the scan shift mode, with the port budgets
-     - copied by ``make handoff``
-     - committed constraints, as read by slice run 10
+     - Constraints of the functional and the scan shift mode, with the port budgets, every value resolved
+     - ``make handoff`` (``flow/handoff_sdc.tcl``)
+     - committed constraints, read on the slice's final database and SPEF
    * - top
      - ``cfr_top.gds``
      - Layout, with the eight slices' layout merged in
@@ -70,14 +74,9 @@ views serve integration trials until it is.
      - top run 21
    * - top
      - ``cfr_top_func.sdc``, ``cfr_top_shift.sdc``
-     - Constraints of the functional and the scan shift mode, with the port budgets
-     - copied by ``make handoff``
-     - committed constraints, as read by top run 21
-   * - both
-     - ``environment.sdc``
-     - Uncertainty, derates, input drivers and output loads, read by every mode
-     - copied by ``make handoff``
-     - committed constraints
+     - Constraints of the functional and the scan shift mode, with the port budgets, every value resolved
+     - ``make handoff`` (``flow/handoff_sdc.tcl``)
+     - committed constraints, read on the top's final database and SPEF
    * - both
      - ``cfr_top_flat.v``
      - The top's and the slice's gate netlists in one file
@@ -92,16 +91,30 @@ views serve integration trials until it is.
 Constraints
 ~~~~~~~~~~~
 
-Each mode's SDC reads ``environment.sdc`` from its own folder, so keep the
-files together. The port budgets count from the mean clock arrival at the
-level's registers, which the SDC measures with ``at_mean_arrival`` from the
-``signoff`` command's ``/opt/signoff/sdc.tcl``. You can therefore read the
-SDCs only where that command is installed. On the routed views, set the Tcl
-variable ``clock_tree_built`` to 1 before you read them, so that the arrival
-is measured on the built clock tree. The SDCs are copied from the checkout
-that runs ``make handoff``, so run it at a commit whose constraints are the
-ones the layout was built with. They have not changed since the commits of
-slice run 10 and top run 21.
+Each SDC view holds one mode of one level and reads no other file. The
+hand-off writes it in an OpenROAD session that loads the level's final
+database at SS and FF with its SPEF, reads that mode's SDC from
+``constraints/`` as the final stage reads it, and writes out what was read
+with ``write_sdc``. The view therefore contains the mode's clocks,
+uncertainty, derates, input drivers, output loads, case analysis, port
+budgets and exceptions as values, with every bus and list expanded to its
+ports.
+
+The port budgets count from the mean clock arrival at the level's
+registers. The committed SDCs measure it while they are read, with
+``at_mean_arrival`` from the ``signoff`` command's Tcl, and take the
+register clock pin nearest the mean on the final layout as the reference.
+In the views each ``set_input_delay`` and ``set_output_delay`` names that
+pin with ``-reference_pin``, and the clocks are set propagated. Time the
+views on the routed netlist with its SPEF, so that the reference pins carry
+the latency of the built tree.
+
+Every view derates the SRAM cells by their Liberty names
+(``fakeram7_64x28`` and ``fakeregfile_128x64``), so read the kit's SRAM
+Liberty files with the standard cells, at the top too. The views are
+written from the constraints of the checkout that runs ``make handoff``, so
+run it at a commit whose constraints are the ones the layout was built
+with.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -126,13 +139,31 @@ Checks
 ~~~~~~
 
 ``make handoff`` fails, and names the view, when a source is missing or
-empty, or when the slice's LEF and Liberty were written from another stage
-than the routed database ``8_final``. It also fails when the two netlists
+empty (for an SDC view, the level's ``8_final.odb``), or when the slice's
+LEF and Liberty were written from another stage than the routed database
+``8_final``. It also fails when the two netlists
 define a module of the same name, when the flat netlist does not link in
 OpenSTA with all eight slice instances resolved, and when the top's GDS does
 not place eight instances of ``cfr_slice`` with the same shapes on every
-layer as ``cfr_slice.gds``. ``MANIFEST`` is written only after every check
-has passed. ``make script-tests`` runs each of these checks on a bad input.
+layer as ``cfr_slice.gds``, and when a view names ``/opt/signoff`` or one of
+the two build folders.
+
+Each SDC view is read by ``scripts/check_handoff_sdc.sh`` in a fresh OpenSTA
+session that has only the kit's Liberty at SS, the SRAM Liberty, the
+handed-off netlist of the level and, at the top, ``cfr_slice_SS.lib``. In
+that session a ``source`` of any file outside the hand-off folder fails,
+and the reader goes on after an error, as a permissive reader would. The
+hand-off fails on any error or warning of that reading. It also fails when
+the reading holds another number of clocks, input and output delays
+(counted for each port, edge and min or max), exceptions, case analyses,
+loads or drivers than the mode's SDC in ``constraints/`` read on the same
+netlist with the sign-off tool's Tcl, as the flow reads it.
+
+``MANIFEST`` is written only after every check has passed. ``make
+script-tests`` runs each of these checks on a bad input. The SDC check gets
+the slice's functional SDC copied unchanged, as earlier hand-offs delivered
+it, beside a netlist of the slice's ports (``tests/cases/handoff_sdc``), and
+must report the refused ``source`` and the lost input delays.
 
 On slice run 10 and top run 21 the flat netlist links with 77,248 cells in
 each slice instance and 650,045 instances in all. The top's ``cfr_slice``

@@ -22,15 +22,18 @@ cfr_slice_TT.lib $slice/cfr_slice_TT.lib
 cfr_slice_FF.lib $slice/cfr_slice_FF.lib
 cfr_slice.v $slice/8_final.v
 cfr_slice.spef $slice/8_final.spef
-cfr_slice_func.sdc constraints/cfr_slice_func.sdc
-cfr_slice_shift.sdc constraints/cfr_slice_shift.sdc
 cfr_top.gds $top/8_final.gds
 cfr_top.v $top/8_final.v
-cfr_top.spef $top/8_final.spef
-cfr_top_func.sdc constraints/cfr_top_func.sdc
-cfr_top_shift.sdc constraints/cfr_top_shift.sdc
-environment.sdc constraints/environment.sdc"
+cfr_top.spef $top/8_final.spef"
 flat=cfr_top_flat.v
+
+# List each SDC with the final database that it is written from
+# Each is the mode's SDC in constraints/ as read on that database and its SPEF, written out by
+# flow/handoff_sdc.tcl, so that it names no file and every port budget has its reference pin.
+written="cfr_slice_func.sdc $slice/8_final.odb
+cfr_slice_shift.sdc $slice/8_final.odb
+cfr_top_func.sdc $top/8_final.odb
+cfr_top_shift.sdc $top/8_final.odb"
 
 # Check every source before copying any
 echo "Hand-off: checking the views of $slice and $top"
@@ -44,7 +47,7 @@ while read -r view source; do
         echo "Hand-off: view $view is empty ($source)"
         findings=$((findings + 1))
     fi
-done <<< "$views"
+done <<< "$views"$'\n'"$written"
 
 # Take the slice's abstract only from its routed database
 abstract=$(cat "$slice/abstract_source.txt" 2>/dev/null)
@@ -71,8 +74,41 @@ while read -r view source; do
 done <<< "$views"
 echo "Hand-off: copied $count views into $out"
 
+# Write the SDC views
+# An earlier hand-off's SDCs are removed first, with the environment file that they read.
+logs=$(mktemp -d)
+rm -f "$out/environment.sdc"
+while read -r view source; do
+    rm -f "$out/$view"
+    name=${view%.sdc}
+    echo "Hand-off: writing $view from $source"
+    if ! FLOW_DIR=flow LEVEL=${name%_*} BUILD_DIR=$(dirname "$source") BLOCK_DIR=$slice \
+        SDC_FILES=constraints/$view HANDOFF_SDC=$out/$view \
+        openroad -threads 2 -no_init -no_splash -exit flow/handoff_sdc.tcl > "$logs/$name.log" 2>&1; then
+        grep -E '^(Error|\[ERROR)' "$logs/$name.log"
+        echo "HANDOFF FAIL: view $view not written (log $logs/$name.log)"
+        exit 1
+    fi
+    echo "Wrote $out/$view"
+    count=$((count + 1))
+done <<< "$written"
+
 failures=()
 log=$(mktemp)
+
+# Read each SDC in a fresh session with the hand-off views alone, against the flow's reading
+while read -r view source; do
+    name=${view%.sdc}
+    bash scripts/check_handoff_sdc.sh "$out" "${name%_*}" "${name##*_}" "$logs" ||
+        failures+=("$view is not read as the flow reads its mode")
+done <<< "$written"
+
+# Look for the sign-off tool's and the build folders' paths in every view
+named=$(cd "$out" && grep -l -F -e /opt/signoff -e "$(realpath "$slice")" -e "$(realpath "$top")" -e "$slice/" -e "$top/" \
+    $(cut -d' ' -f1 <<< "$views"$'\n'"$written"))
+for view in $named; do
+    failures+=("$view names /opt/signoff or a build folder")
+done
 
 # Join both gate netlists into the flat netlist and link it
 if python3 scripts/flat_netlist.py "$out/cfr_top.v" "$out/cfr_slice.v" "$out/$flat"; then
@@ -91,16 +127,17 @@ if [ ${#failures[@]} -gt 0 ]; then
     for failure in "${failures[@]}"; do
         echo "Hand-off: $failure"
     done
-    echo "HANDOFF FAIL: no MANIFEST written, failed checks: ${#failures[@]}"
+    echo "HANDOFF FAIL: no MANIFEST written, failed checks: ${#failures[@]} (SDC logs in $logs)"
     exit 1
 fi
+rm -rf "$logs"
 
 # List the size and SHA-256 of every view
 manifest() {
     local view size sum
     echo "# Hand-off views of the peak canceller, written by scripts/handoff.sh (make handoff)"
     echo "# file bytes sha256"
-    for view in $(cut -d' ' -f1 <<< "$views") $flat; do
+    for view in $(cut -d' ' -f1 <<< "$views"$'\n'"$written") $flat; do
         size=$(stat -L -c %s "$out/$view") && sum=$(sha256sum "$out/$view") || return 1
         echo "$view $size ${sum%% *}"
     done

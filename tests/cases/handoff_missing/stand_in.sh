@@ -7,10 +7,10 @@ rm -rf "$out"
 mkdir -p "$out/cfr_slice" "$out/cfr_top"
 
 # Write one line into every source that the hand-off takes
-for file in 8_final.gds cfr_slice.lef cfr_slice_SS.lib cfr_slice_FF.lib 8_final.v 8_final.spef; do
+for file in 8_final.gds 8_final.odb cfr_slice.lef cfr_slice_SS.lib cfr_slice_FF.lib 8_final.v 8_final.spef; do
     echo "stand-in for the hand-off test" > "$out/cfr_slice/$file"
 done
-for file in 8_final.gds 8_final.v; do
+for file in 8_final.gds 8_final.odb 8_final.v; do
     echo "stand-in for the hand-off test" > "$out/cfr_top/$file"
 done
 
