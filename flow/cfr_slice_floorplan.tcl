@@ -16,15 +16,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a square core for the target utilization
-# Edges snap to 0.432 um in x and 2.16 um in y, which are on both the site and the pin tracks.
-set grid_x 0.432
-set grid_y 2.16
-set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+# Keep the outline of the RTL freeze
+# The top's floorplan and the die-area limit rest on this rectangle, which gave 53% utilization on
+# the frozen RTL. Sizing a square core for the target on a later netlist grew the die to 145.584 x
+# 146.880 um (slice run 12), so the outline is fixed and the utilization follows the netlist.
 set margin_x 1.296
 set margin_y 1.08
-set die_width [expr {ceil(($core_side + 2 * $margin_x) / $grid_x) * $grid_x}]
-set die_height [expr {ceil(($core_side + 2 * $margin_y) / $grid_y) * $grid_y}]
+set die_width 145.152
+set die_height 144.720
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
