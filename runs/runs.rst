@@ -469,6 +469,33 @@ them exist.
      -
      - M4.S.2 100, M4.W.3 4,342 markers on 558 of 2,790 windows, all on SRAM pins in the slices
      - 490.9 mW
+   * - slice run 11
+     - slice
+     - ``make signoff`` on the RTL of 504f4d3 from synthesis; the global route stopped on congestion after repair, then with every net routed again (f6a1b72) through the detailed route and into the first ECO round (stopped)
+     - −51.5 after the global route; −20.3 on the route's extraction
+     - −1,126; −208
+     - met
+     - 0
+     - 0 violations after the detailed route
+     - 72,172 cells after synthesis
+   * - slice run 12
+     - slice
+     - slice run 11's netlist with timing-driven global placement (a47619c), to the detailed route's second pass (stopped: the die had outgrown the outline)
+     - −1.8 after placement, −19.0 after the clock tree, −26.3 after the global route
+     - −806 after the global route
+     - met
+     - 0
+     -
+     - die 145.584 x 146.880 µm, over the limit
+   * - top placement 8
+     - top
+     - trial to the global route on slice run 12's clock-tree views
+     - 0.0 after the clock tree, −58.6 after the global route (spine centre)
+     - −6,485
+     - met
+     - 0
+     -
+     - 23,851 cells after synthesis
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

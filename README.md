@@ -8,40 +8,43 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed top of top run 22: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_22.png)
+![Routed top of top run 22, on the RTL before commit a2bf511: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_22.png)
 
-The design is **not signed off**; the antenna slice is. Slice run 10 passes
-its whole sign-off run (SIGNOFF PASS). The top's latest layout is top run
-22, built with the Makefile's flow from the global route on: two ECO rounds
-that repair on the extraction and route again only the nets that they
-change, a route repair and GDS. Its whole sign-off run (top sign-off 11,
-recorded with `--record`) passes every check but drc: setup +23.0 ps at SS,
-hold +11.4 ps at FF, the output registers' clock within 30.1 ps of the
-mean, slew, routing and LVS. The top's drc stays a `tool:` row (the SRAM
-pins nested in the slices), with the project's own check of the markers in
-its place, so the verdict is SIGNOFF OPEN, not PASS. Flat timing across
-both levels, the netlist simulation of the loop and the 64 latencies, scan
-shift, the four-state run and the layout targets pass on that layout. Top
-run 22's global route is that of the flow before top placement 7, which cut
-the stage from 56 to about 8 minutes; top run 23 routes that global route
-in detail and through its first ECO round (+5.7 ps after the swap, no
-router marker), not yet to GDS. `make signoff` from a clean
-checkout has not run to its end (see *What is closed and what is open*).
+The design is **not signed off**. Commits a2bf511 and 504f4d3 change the
+RTL of both levels to mend four faults found at the ports (rows 27 to 30 of
+the design review), and the hand-off now writes its SDC views with every
+value resolved (row 31). No layout of this RTL has reached GDS yet: slice
+run 13, built by `make signoff` from a clean checkout on commit 5c2f9c6, is
+the first on it (see *What is closed and what is open*). The layouts of the
+earlier RTL, on which the figures below were measured, are slice run 10,
+whose whole sign-off run passed (SIGNOFF PASS), and top run 22, whose whole
+sign-off run (top sign-off 11) passed every check but drc. The top's drc
+stays a `tool:` row (the SRAM pins nested in the slices), with the project's
+own check of the markers in its place, so its verdict was SIGNOFF OPEN.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 1e859aa. The sample latency is 325 cycles from
-`in_iq` to `out_iq` at the top ports on all 64 antennas (324 at a slice's
-own ports), with a delay line of D = 32 sample periods. At the 53%
-utilization target the slice outline is 145.152 x 144.720 µm, a die area
-of 21,006 µm². A later change to the RTL is an ECO.
+The RTL was frozen at commit 1e859aa and changed once after it, at commits
+a2bf511 and 504f4d3, which both levels are laid out again on instead of an
+ECO. A reset of `clk` clears the lanes' held taps, a slice takes no
+broadcast before its first window has closed, the ring node's status word
+crosses beside a flag that marks each change of several bits, and the ring
+node empties its queue one ring cycle after it sees the `clk` side's reset.
+The sample latency is 325 cycles from `in_iq` to `out_iq` at the top ports
+on all 64 antennas (324 at a slice's own ports), with a delay line of D = 32
+sample periods. The slice outline stays at the freeze's 145.152 x 144.720
+µm, a die area of 21,006 µm², which gives 53.2% utilization on the current
+netlist (slice run 13).
 
 ## Targets and results
 
 Figures come from the runs named in the table, recorded in `runs/`, built
 with the flow of the commit given. Timing is at SS with 5% derates and 25 ps
 setup uncertainty. Figures that rest on the SRAMs' typical-only view are
-estimates.
+estimates. Every layout figure is of the RTL before commit a2bf511 (slice
+run 10 and top run 22), since no layout of the current RTL has been
+measured to its end. The benches, coverage and mutants rows are of the
+current RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -68,8 +71,8 @@ estimates.
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
 | Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 22 with slice run 10 | 3fa1ab0 |
 | Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 22 with slice run 10 | 3fa1ab0 |
-| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage | |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants | 0bed98d |
+| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage, CI dry run | 5c2f9c6 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, CI dry run | 5c2f9c6 |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 22 | 3fa1ab0 |
 | Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 10 and top run 22 | 3fa1ab0 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
@@ -82,10 +85,16 @@ Closed:
   second review as rows 23 to 26), bus plan and integration notes in
   `doc/`, and the bit-exact model in `model/`, which writes every bench
   vector.
-- The RTL of both levels at full size and frozen, benches whose runs all
-  pass, hierarchical bench probes, mutants and coverage in CI, and a
-  planted fault (the slice's phase counter running on through `rst_n`)
-  that the slice's sign-off `faults` check sees the bench catch.
+- The RTL of both levels at full size, with the four faults of review rows
+  27 to 30 mended, benches whose runs all pass, hierarchical bench probes,
+  mutants and coverage in CI, and a planted fault (the slice's phase
+  counter running on through `rst_n`) that the slice's sign-off `faults`
+  check sees the bench catch. Each of the four faults has a run that was
+  seen to fail on the earlier RTL: slice and top `reset_lane`, slice
+  `early_broadcast`, and `status_skew` and `write_skew` at the end of
+  `reset_sweep`, with one crossing bit 700 ps late in the probe build.
+- The documents' sentences that left the behaviour at the ports or
+  registers to a guess, and the false one on `out_valid` during `rst_n`.
 - Constraints by level and mode, with the one rebudget of the sample ports
   (660 ps in, 650 ps out, hold 40 ps in), recorded in the specification and
   in `signoff/cfr_slice.toml`.
@@ -97,11 +106,12 @@ Closed:
   route repair that routes the ECO router's last marker nets again, first
   globally off the slices' edges, fill, extraction and GDS, and the
   hand-off views.
-- The slice: built to GDS from a clean checkout (slice run 9) and carried
-  through the threshold-voltage swap (slice run 10), whose whole sign-off
-  run prints SIGNOFF PASS, with its figures in `runs/signoff.csv`.
-- The top to GDS on that slice with the Makefile's ECO rounds (top run
-  22), whose whole sign-off run (top sign-off 11, with `--record`) passes
+- On the RTL before a2bf511, the slice: built to GDS from a clean checkout
+  (slice run 9) and carried through the threshold-voltage swap (slice run
+  10), whose whole sign-off run prints SIGNOFF PASS, with its figures in
+  `runs/signoff.csv`.
+- On the same RTL, the top to GDS on that slice with the Makefile's ECO
+  rounds (top run 22), whose whole sign-off run (top sign-off 11, with `--record`) passes
   every check but drc, as top run 21's did (top sign-off 10): slack at
   every corner and mode, slew and capacitance, the output registers'
   clock, routing, LVS, static drop, power, levels, equivalence, gate
@@ -109,8 +119,11 @@ Closed:
   across both levels passes in both modes at SS and FF, with every slice
   port budget met in all eight places, and the netlist simulation, scan
   shift, four-state and targets scripts pass.
-- The hand-off views (`make handoff`) and the as-built tables
-  (`make as-built`) of the documents, the clock arrival table among them.
+- The hand-off views (`make handoff`), whose SDC views are now written
+  from each level's final database with every value resolved and read back
+  in a fresh STA session with the hand-off views alone, and the as-built
+  tables (`make as-built`) of the documents, the clock arrival table among
+  them.
 - The top's global route stage in about 8 minutes instead of 56: M7 keeps
   90% of its tracks in the router's capacity, since the 25% derate, rounded
   down in each gcell, left the spine's vertical layers a track short at the
@@ -119,7 +132,36 @@ Closed:
 
 Open (the drc row is the one row left in `signoff/pending`):
 
-- The mutant checks of both levels on commit 2b12c67 pass with two
+- Both levels on the current RTL, with sign-off again at both. Slice run
+  11 (`make signoff` on commit 504f4d3) stopped at the global route, whose
+  incremental route after repair could not clear its congestion; the full
+  route after repair (f6a1b72) passed, and its wirelength-driven placement
+  was −82.7 ps. Slice run 12, with timing-driven placement (a47619c), was
+  −19.0 ps after the clock tree and −26.3 ps after the global route, but
+  its floorplan had sized the die past the outline (21,383 µm²), which
+  commit 5c2f9c6 fixes. Slice run 13 (below) builds the slice again, and the
+  top has only a trial to the global route on slice run 12's clock-tree
+  views (top placement 8). The as-built tables, the integration notes'
+  figures and the hand-off collection are still those of slice run 10 and
+  top run 21 or 22.
+- The sign-off's bench takes at most 12 runs a level, and both lists are
+  full, so `reset_lane` (both levels) and `early_broadcast` run only in
+  `make probes` (Verilator, with the probes), not under the sign-off's
+  bench, coverage and mutants. The late crossing bits of `status_skew` and
+  `write_skew` exist only in the probe build as well, so a mutant that only
+  removed the status word's flag or the queue's extra ring cycle would
+  survive the sign-off's mutant check (none was drawn on 504f4d3). The
+  write at the reset edge is tested at the slice only, since a spine write
+  held through `rst_n` cannot be seen at the top's ports.
+- A status read is at most three ring cycles old except where a bank
+  switch or a `clk` reset comes within a ring cycle of another change of
+  the status registers, which can make it one ring cycle older. The
+  interface states this case.
+- The hand-off's SDC check has run on the slice only (slice run 11's
+  routed database, with the final stage run on it by hand), not on the
+  top, and its first session, the flow's reading, needs the `signoff`
+  command's Tcl.
+- The mutant checks of both levels on commit 5c2f9c6 pass with two
   survivors each. The slice bench run `rerank` and the top bench run
   `low_threshold` catch the three survivors of the previous runs that
   changed an output. The four left change no output under the inputs that
@@ -134,7 +176,7 @@ Open (the drc row is the one row left in `signoff/pending`):
   the flag is right at every close unless the period grid moves inside a
   window, which the sample stream never does. Before the first slot after
   a reset the extra closes find an empty list. `beam_busy && mine_next` inverted in `g_lane[0].open`
-  (rtl/cfr_slice.sv, line 557) only keeps the lane's clock running while
+  (rtl/cfr_slice.sv, line 563) only keeps the lane's clock running while
   the lane is idle, because the lane is active from the take on whenever
   that term is true. `read_enable[1]` stuck at 1 at `g_slice[0]`'s
   delay-line RAM (rtl/cfr_delay_ram.sv, line 13) adds reads that the
@@ -169,28 +211,31 @@ Open (the drc row is the one row left in `signoff/pending`):
   to GDS in one build: top run 22 covers the stages after the global route
   with the previous global route, and top run 23 the global and detailed
   route.
-- A whole `make signoff` from a clean checkout has not run to its end. A
-  run on commit 7259720 rebuilt the slice to the same figures as slice run
-  10 through detailed route (the same timing and area reports at every stage), and
-  the kernel stopped its slice ECO for memory when it ran beside top run
-  22's sign-off, its flat timing and a top detailed route. By stage times
-  measured on their own, the target takes about 7 hours at 8 threads (the
-  slice about 2.3, the top about 3.5 with the new global route, the top's
-  sign-off with the scripts beside it about 1), against an aim of 5. Each
-  top ECO round takes 45 to 55 minutes, because the router's first passes
-  walk the whole die even when few nets are to be routed, and the slice's
-  one ECO round routes every net again (about an hour), since routing only
-  the changed nets left 65 markers there (slice run 8).
+- A whole `make signoff` from a clean checkout has not run to its end. On
+  the current RTL, the run on commit 504f4d3 (slice run 11) stopped at the
+  slice's global route after 3,765 s, and the run on commit 5c2f9c6 (slice
+  run 13) was stopped with the session (see its record). On the earlier
+  RTL, a run on commit 7259720 rebuilt the slice to the same figures as
+  slice run 10 through detailed route, and the kernel stopped its slice
+  ECO for memory when it ran beside other builds. By stage times measured
+  on their own, the target takes about 7 hours at 8 threads (the slice
+  about 2.3, the top about 3.5, the top's sign-off with the scripts beside
+  it about 1), against an aim of 5. Each top ECO round takes 45 to 55
+  minutes, because the router's first passes walk the whole die even when
+  few nets are to be routed, and the slice's one ECO round routes every net
+  again (about an hour), since routing only the changed nets left 65
+  markers there (slice run 8).
 - Release 1.0 (below).
 
 ## Release 1.0
 
 Release 1.0 is the commit on which one `make signoff` from a clean checkout
 and `signoff run --release` at both levels pass, with the README's figures
-compared with those runs. It has not been made: the top is not signed off
-(its whole sign-off, top sign-off 11, is OPEN on the drc `tool:` row, the
-one row of `signoff/pending`), and `make signoff` from a clean checkout has
-not run to its end. The tag `v1.0` is not set.
+compared with those runs. It has not been made: no layout of the current RTL has
+reached GDS, the top's last whole sign-off (top sign-off 11, on the earlier
+RTL) was OPEN on the drc `tool:` row, the one row of `signoff/pending`, and
+`make signoff` from a clean checkout has not run to its end. The tag `v1.0`
+is not set.
 
 ## Test
 
@@ -214,7 +259,9 @@ on commit d5370f3, with `CORES=4` beside the top's whole sign-off and a
 detailed route, 1151 s and 14 passed, 0 failed; on commit 3770893, with
 `CORES=6` beside a detailed route, 832 s and 14 passed, 0 failed; on
 commit b7f573e, with `CORES=6` beside a top ECO round, 832 s and 14
-passed, 0 failed.
+passed, 0 failed; on commit 5c2f9c6, with `CORES=6` beside a slice build
+at 8 threads, 1,640 s and 14 passed, 0 failed, of which the slice's
+timing-driven global placement at one thread took 1,252 s.
 
 ## Build
 
