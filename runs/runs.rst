@@ -496,6 +496,15 @@ them exist.
      - 0
      -
      - 23,851 cells after synthesis
+   * - slice run 13
+     - slice
+     - ``make signoff`` on 5c2f9c6 from synthesis, timing-driven placement on the freeze's outline, to the detailed route and the start of the first ECO round (stopped with the session)
+     - −0.6 after placement, −13.6 after the clock tree, −12.5 after the global route, −41.6 on the route's extraction
+     - −211 after the global route, −1,028 on the extraction
+     - met
+     - 0
+     - 0 violations after the detailed route (7 passes), 0 antenna violations
+     - 145.152 x 144.720 µm, 53.2% at the floorplan, 57% after the global route
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

@@ -13,9 +13,10 @@ pulse back to all of them.
 The design is **not signed off**. Commits a2bf511 and 504f4d3 change the
 RTL of both levels to mend four faults found at the ports (rows 27 to 30 of
 the design review), and the hand-off now writes its SDC views with every
-value resolved (row 31). No layout of this RTL has reached GDS yet: slice
+value resolved (row 31). No layout of this RTL has reached GDS yet. Slice
 run 13, built by `make signoff` from a clean checkout on commit 5c2f9c6, is
-the first on it (see *What is closed and what is open*). The layouts of the
+routed with no violation and reads −41.6 ps at SS on its extraction, before
+its ECO round (see *What is closed and what is open*). The layouts of the
 earlier RTL, on which the figures below were measured, are slice run 10,
 whose whole sign-off run passed (SIGNOFF PASS), and top run 22, whose whole
 sign-off run (top sign-off 11) passed every check but drc. The top's drc
@@ -139,8 +140,10 @@ Open (the drc row is the one row left in `signoff/pending`):
   was −82.7 ps. Slice run 12, with timing-driven placement (a47619c), was
   −19.0 ps after the clock tree and −26.3 ps after the global route, but
   its floorplan had sized the die past the outline (21,383 µm²), which
-  commit 5c2f9c6 fixes. Slice run 13 (below) builds the slice again, and the
-  top has only a trial to the global route on slice run 12's clock-tree
+  commit 5c2f9c6 fixes. Slice run 13 builds the slice again on the outline:
+  −13.6 ps after the clock tree, −12.5 ps after the global route, 0
+  violations after the detailed route and −41.6 ps (TNS −1,028) on its
+  extraction, stopped at the start of its ECO round. The top has only a trial to the global route on slice run 12's clock-tree
   views (top placement 8). The as-built tables, the integration notes'
   figures and the hand-off collection are still those of slice run 10 and
   top run 21 or 22.
