@@ -76,10 +76,12 @@ endef
 COMMON := $(call hashed,flow/common.tcl flow/load.tcl flow/$(LEVEL).tcl)
 
 # ECO rounds by level
-# The slice keeps one round that routes every net again, as in slice run 10. The top repairs in two
-# rounds, each routing again only the nets that it changed and those with markers, so that each
-# round's extraction keeps the wires that its repair was timed on (top run 18).
-ECO_ROUNDS_cfr_slice := 1
+# The slice's first round routes every net again, as in slice run 10, and its second routes again only
+# the nets that it changed (flow/eco_2.tcl), since the first round's extraction read 68 ps worse than
+# its repair (slice run 13). The top repairs in two rounds, each routing again only the nets that it
+# changed and those with markers, so that each round's extraction keeps the wires that its repair was
+# timed on (top run 18).
+ECO_ROUNDS_cfr_slice := 2
 ECO_ROUNDS_cfr_top := 2
 ECO_REROUTE_cfr_slice := all
 ECO_REROUTE_cfr_top := changed
@@ -171,8 +173,8 @@ $(BUILD)/7_vt_swap.odb: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(COMMON) $(call 
 	$(call run_stage,SWAP_SOURCE=7_eco $(OPENROAD) flow/vt_swap.tcl,7_vt_swap)
 
 # A second ECO round, on the swapped database and its extraction (the swap moves no wire), swapped again
-$(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
-	$(call run_eco,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco.tcl,7_eco_2)
+$(BUILD)/7_eco_2.odb: $(BUILD)/7_vt_swap.odb $(BUILD)/7_eco.spef $(COMMON) $(call hashed,flow/eco_2.tcl flow/eco.tcl flow/split.tcl $(wildcard flow/$(LEVEL)_eco_2.tcl flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_route.tcl) flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
+	$(call run_eco,ECO_SOURCE=7_vt_swap ECO_SPEF=7_eco ECO_OUTPUT=7_eco_2 ECO_REROUTE=changed ECO_MARKERS=7_eco_drc.rpt $(OPENROAD) flow/eco_2.tcl,7_eco_2)
 
 $(BUILD)/7_eco_2.spef: $(BUILD)/7_eco_2.odb $(COMMON) $(call hashed,flow/extract.tcl)
 	$(call run_stage,EXTRACT_SOURCE=7_eco_2 $(OPENROAD) flow/extract.tcl,7_extract_eco_2)
@@ -180,8 +182,9 @@ $(BUILD)/7_eco_2.spef: $(BUILD)/7_eco_2.odb $(COMMON) $(call hashed,flow/extract
 $(BUILD)/7_vt_swap_2.odb: $(BUILD)/7_eco_2.odb $(BUILD)/7_eco_2.spef $(COMMON) $(call hashed,flow/vt_swap.tcl flow/checks.tcl flow/reports.tcl $(SDC_DEPENDS))
 	$(call run_stage,SWAP_SOURCE=7_eco_2 SWAP_OUTPUT=7_vt_swap_2 $(OPENROAD) flow/vt_swap.tcl,7_vt_swap_2)
 
-# Route again the nets that the last ECO round's router left with markers
-$(BUILD)/7_route_fix.odb: $(BUILD)/$(SWAP_RESULT).odb $(COMMON) $(call hashed,flow/route_fix.tcl $(wildcard flow/$(LEVEL)_route.tcl))
+# Move the cells that the level lists onto other supply rails, and route again their nets and those
+# that the last ECO round's router left with markers
+$(BUILD)/7_route_fix.odb: $(BUILD)/$(SWAP_RESULT).odb $(COMMON) $(call hashed,flow/route_fix.tcl $(wildcard flow/$(LEVEL)_route.tcl flow/$(LEVEL)_rail_moves.tcl))
 	$(call run_stage,FIX_SOURCE=$(SWAP_RESULT) FIX_REPORT=$(ROUTE_MARKERS) FIX_OUTPUT=7_route_fix $(OPENROAD) flow/route_fix.tcl,7_route_fix)
 
 # Fill, netlist, DEF, SPEF and timing on extracted parasitics, from the last ECO round with its markers repaired

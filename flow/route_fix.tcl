@@ -27,6 +27,68 @@ foreach name [regexp -all -inline {net:\S+} [read $report]] {
 close $report
 puts "Routing: [dict size $nets] nets named by the markers of $::env(FIX_REPORT)"
 
+# Move the cells that the level lists onto other supply rails (flow/LEVEL_rail_moves.tcl)
+# Each entry names a cell, an even number of rows, so that the cell keeps its orientation and takes
+# both of its rails from the rows that it moves to, and the x in um of a free place in that row. Every
+# other cell is locked while the moved cells are legalised, and the moved cells' nets are routed
+# again, globally and in detail, with the markers' nets.
+set moves_file $::env(FLOW_DIR)/$::env(LEVEL)_rail_moves.tcl
+if {[file exists $moves_file]} {
+    source $moves_file
+    set_route_layers
+    if {![grt::have_routes]} {
+        error "Routing: the database has no global route guides"
+    }
+    route_globally -start_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    set row [expr {round($row_height * $dbu)}]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set origins [dict create]
+    foreach {name rows x_um} $rail_moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "Routing: rail move names $name, which is not in the database"
+        }
+        if {$rows % 2 != 0 || $rows == 0} {
+            error "Routing: rail move of $name by $rows rows, not by a nonzero even number"
+        }
+        lassign [$inst getLocation] x y
+        dict set origins $name [list $y [$inst getOrient]]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {round($x_um * $dbu)}] [expr {$y + $rows * $row}]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name origin} $origins {
+        set inst [$block findInst $name]
+        lassign $origin y orient
+        set y1 [lindex [$inst getLocation] 1]
+        if {abs($y1 - $y) < 2 * $row || [$inst getOrient] ne $orient} {
+            error "Routing: $name was legalised onto the rails that it left"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+        puts [format "Routing: %s moved %+.2f um onto other rails, to x %.3f um" $name [expr {double($y1 - $y) / $dbu}] \
+            [expr {double([lindex [$inst getLocation] 0]) / $dbu}]]
+    }
+    route_globally -end_incremental
+    check_guard_layer
+    puts "Routing: [dict size $origins] cells moved onto other rails, [dict size $nets] nets to route again"
+}
+
 # Route those nets again
 # The ECO's route of top run 17 left four shorts on one net, whose M6 ends reached 75 nm into a
 # slice onto its supply pins, and 20 more iterations did not move them. In top run 21 two ECO rounds
