@@ -498,13 +498,31 @@ them exist.
      - 23,851 cells after synthesis
    * - slice run 13
      - slice
-     - ``make signoff`` on 5c2f9c6 from synthesis, timing-driven placement on the freeze's outline, to the detailed route and the start of the first ECO round (stopped with the session)
-     - −0.6 after placement, −13.6 after the clock tree, −12.5 after the global route, −41.6 on the route's extraction
-     - −211 after the global route, −1,028 on the extraction
+     - ``make signoff`` on 5c2f9c6 from synthesis, timing-driven placement on the freeze's outline, taken up again at its ECO round, to GDS, views and sign-off (SIGNOFF FAIL: slack, electrical, ir, record)
+     - −0.6 after placement, −13.6 after the clock tree, −12.5 after the global route, −41.6 on the route's extraction, −69.0 on the ECO round's, −33.8 after the swap (sign-off −31.2)
+     - −211 after the global route, −1,028 on the extraction, −706 final
      - met
      - 0
-     - 0 violations after the detailed route (7 passes), 0 antenna violations
-     - 145.152 x 144.720 µm, 53.2% at the floorplan, 57% after the global route
+     - 0 violations after the detailed route (7 passes) and the ECO round, 0 antenna violations
+     - 145.152 x 144.720 µm, 53.2% at the floorplan, 57% routed; static drop VDD 0.58%
+   * - top run 24
+     - top
+     - ``make signoff`` in slice run 13's clone, on its final views, to the first ECO round's detailed route (stopped by hand for top run 25)
+     - −12.8 after the clock tree, −10.1 after the global route, −87.4 on the route's extraction, −1.9 on the ECO round's estimate
+     - −33 after the global route, −34,090 on the extraction
+     - met
+     - 0
+     - 0 markers after the detailed route
+     - 23,851 cells after synthesis, 64% utilization
+   * - slice run 14
+     - slice
+     - slice run 13's databases with a second ECO round and three cells moved onto other rails (b282000), to GDS, views and sign-off (SIGNOFF PASS, recorded)
+     - −0.4 on the second round's extraction, +0.4 after the swap (sign-off +1.3)
+     - 0
+     - met (+5.1 at FF)
+     - 0
+     - 0 router markers; sign-off drc, lvs and routing pass
+     - 77,650 cells, 57.2% routed; static drop VDD 0.39%, VSS 0.41%
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the
