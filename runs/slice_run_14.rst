@@ -96,6 +96,15 @@ the slice's figures to ``runs/signoff.csv``::
 This is the slice of the current RTL at GDS, signed off. Its setup margin is
 1.3 ps at SS.
 
+The hand-off's SDC views of both modes were written from this final
+database (``flow/handoff_sdc.tcl``, SS and FF with its SPEF) and read back
+with ``scripts/check_handoff_sdc.sh`` in a fresh sta session with the
+slice's hand-off views alone, by hand for the slice only, since
+``make handoff`` needs the top: HANDOFF SDC PASS for ``cfr_slice_func`` and
+``cfr_slice_shift`` (1,176 input and 1,216 output delays, 2 clocks, 3
+maximum delays, 3 false paths, 2 case values, 304 loads and 300 driving
+cells, each equal to the flow's reading).
+
 Not done in this run: the flat timing, netlist simulation and four-state
 run, which need the top (top run 25), and the hand-off collection.
 The cell moves name cells of this build: a build that differs from it

@@ -10,18 +10,22 @@ pulse back to all of them.
 
 ![Routed top of top run 22, on the RTL before commit a2bf511: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_22.png)
 
-The design is **not signed off**. Commits a2bf511 and 504f4d3 change the
-RTL of both levels to mend four faults found at the ports (rows 27 to 30 of
-the design review), and the hand-off now writes its SDC views with every
-value resolved (row 31). No layout of this RTL has reached GDS yet. Slice
-run 13, built by `make signoff` from a clean checkout on commit 5c2f9c6, is
-routed with no violation and reads −41.6 ps at SS on its extraction, before
-its ECO round (see *What is closed and what is open*). The layouts of the
-earlier RTL, on which the figures below were measured, are slice run 10,
-whose whole sign-off run passed (SIGNOFF PASS), and top run 22, whose whole
-sign-off run (top sign-off 11) passed every check but drc. The top's drc
-stays a `tool:` row (the SRAM pins nested in the slices), with the project's
-own check of the markers in its place, so its verdict was SIGNOFF OPEN.
+The design is **not signed off**: the slice of the current RTL is, and the
+top on it is not yet built. Commits a2bf511 and 504f4d3 change the RTL of
+both levels to mend four faults found at the ports (rows 27 to 30 of the
+design review), and the hand-off writes its SDC views with every value
+resolved (row 31). Slice run 14 is the slice of this RTL at GDS: slice run
+13, built by `make signoff` from a clean checkout of commit 5c2f9c6, taken
+on with the second ECO round and the three cell moves of commit b282000.
+Its whole sign-off run passes (SIGNOFF PASS, recorded with `--record`),
+with 1.3 ps of setup slack at SS. The top on its views (top run 25) had
+not reached GDS when this was written; top run 24, on the views of slice
+run 13 before its repair, reached the first ECO round (see *What is closed
+and what is open*). The top figures below are of the earlier RTL: top run
+22, whose whole sign-off run (top sign-off 11) passed every check but drc.
+The top's drc stays a `tool:` row (the SRAM pins nested in the slices),
+with the project's own check of the markers in its place, so its verdict
+was SIGNOFF OPEN.
 
 ## RTL
 
@@ -42,14 +46,15 @@ netlist (slice run 13).
 Figures come from the runs named in the table, recorded in `runs/`, built
 with the flow of the commit given. Timing is at SS with 5% derates and 25 ps
 setup uncertainty. Figures that rest on the SRAMs' typical-only view are
-estimates. Every layout figure is of the RTL before commit a2bf511 (slice
-run 10 and top run 22), since no layout of the current RTL has been
-measured to its end. The benches, coverage and mutants rows are of the
-current RTL.
+estimates. The slice's layout figures are of the current RTL (slice run
+14). The top's layout figures, flat timing and the netlist simulations are
+of the RTL before commit a2bf511 (top run 22 with slice run 10), since no
+top of the current RTL has been measured to its end. The benches, coverage
+and mutants rows are of the current RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +5.0 ps at SS, hold +0.9 ps at FF | slice run 10, its sign-off (SIGNOFF PASS) | ad8bf56 |
+| Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +1.3 ps at SS, hold +5.1 ps at FF | slice run 14, its sign-off (SIGNOFF PASS) | b282000 |
 | Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | met: setup +23.0 ps at SS, hold +11.4 ps at FF | top run 22, top sign-off 11 | 3fa1ab0 |
 | Top ECO rounds, estimate against extraction | each round confirmed by the extraction after it | setup at SS +40.1 against −58.3 ps (round 1; +8.8 after the swap), +40.1 against +23.0 (round 2); hold at FF +15.0 against +12.7 (round 2) | top run 22 | 3fa1ab0 |
 | Main clock, top after global route | met | after repair −9.5 ps setup at SS (TNS −14.0), hold met; the stage 498 s at 4 threads (3,373 s at 6 in top run 22) | top placement 7 | ac571e0 |
@@ -57,16 +62,16 @@ current RTL.
 | Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top: worst slew 303.4 ps at SS against 320) | top sign-off 11, slice run 10 | 3fa1ab0 |
 | Top routing and LVS | no marker, no short or open | 0 router markers after each ECO round, routing and LVS items pass | top run 22, top sign-off 11 | 3fa1ab0 |
 | Top DRC | no violation | M4.W.3 4,342 and M4.S.2 100 markers on 558 of 2,790 windows, no other judged rule; all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top run 22, top sign-off 11 | 3fa1ab0 |
-| Slice routing | no DRC marker | 0 markers, 0 antenna violations; sign-off DRC and LVS pass | slice run 9, slice run 10 | ad8bf56 |
+| Slice routing | no DRC marker | 0 router markers after each ECO round and the cell moves; sign-off drc (45 of 225 windows), LVS and routing pass | slice run 14 | b282000 |
 | Static IR drop, top | at most 2.0% | VDD 1.99%, VSS 1.73% (490.9 mW) | top sign-off 11 | 3fa1ab0 |
-| Static IR drop, slice | at most 0.5% (its share of 2.5%) | 0.39% at 59 mW | slice run 10 | ad8bf56 |
+| Static IR drop, slice | at most 0.5% (its share of 2.5%) | VDD 0.39%, VSS 0.41% at 58.8 mW | slice run 14 | b282000 |
 | Output registers' clock | within 40.7 ps of the mean arrival at every corner | at most 30.1 ps (SS) | top sign-off 11 | 3fa1ab0 |
 | Top global route | no overflow | 592 overflows in the first route, none after 2 extra iterations (2 min) | top placement 7 | ac571e0 |
-| Slice outline | at most 21,006.5 µm² | 145.152 x 144.720 µm, 21,006.4 µm² | slice run 10 | ad8bf56 |
-| Slice utilization | 53% | 52.8% at the floorplan, 57.5% routed | slice run 6 | |
-| SLVT share | at most 28% at each level | slice 16.0%, top 7.9% | slice run 10, top run 22 | 3fa1ab0 |
+| Slice outline | at most 21,006.5 µm² | 145.152 x 144.720 µm, 21,006.4 µm² | slice run 14 | b282000 |
+| Slice utilization | 53% | 53.2% at the floorplan, 57.2% routed | slice run 13, slice run 14 | b282000 |
+| SLVT share | at most 28% at each level | slice 12.9% (current RTL), top 7.9% (earlier RTL) | slice run 14, top run 22 | b282000, 3fa1ab0 |
 | Channels between slice rows | at most 12 µm | 8.64 µm | top run 17 | 45996c4 |
-| Slice cells (plan) | about 29,000 | 71,994 after synthesis, 77,240 routed | slice run 6, slice run 10 | |
+| Slice cells (plan) | about 29,000 | 72,172 after synthesis, 77,650 routed | slice run 13, slice run 14 | b282000 |
 | Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 | |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload | |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
@@ -74,8 +79,8 @@ current RTL.
 | Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 22 with slice run 10 | 3fa1ab0 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage, CI dry run | 5c2f9c6 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, CI dry run | 5c2f9c6 |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 10, top run 22 | 3fa1ab0 |
-| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 10 and top run 22 | 3fa1ab0 |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice (current RTL), 34 of 34 in the routed top (earlier RTL) | scan shift simulation, slice run 14, top run 22 | b282000, 3fa1ab0 |
+| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known (earlier RTL) | four-state simulation, slice run 10 and top run 22 | 3fa1ab0 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
 
 ## What is closed and what is open
@@ -101,12 +106,21 @@ Closed:
   in `signoff/cfr_slice.toml`.
 - The flow for both levels, one script a stage: synthesis, floorplan, power
   grid, placement (with wide nets split by place), clock tree, global and
-  detailed routing, a timing ECO on the routed database in rounds that
-  route again only what they change, a threshold-voltage swap on its
+  detailed routing, a timing ECO on the routed database in rounds (the
+  slice's first routes every net again, and every later round only what it
+  changes, timed on placement estimates), a threshold-voltage swap on its
   extraction (SLVT twins share footprint and pins, so no wire moves), a
-  route repair that routes the ECO router's last marker nets again, first
-  globally off the slices' edges, fill, extraction and GDS, and the
+  route repair that moves the cells that a level lists onto other supply
+  rails and routes their nets and the ECO router's last marker nets again,
+  first globally off the slices' edges, fill, extraction and GDS, and the
   hand-off views.
+- On the current RTL, the slice: slice run 13 built from a clean checkout
+  of commit 5c2f9c6 by `make signoff` through its first ECO round, and
+  slice run 14, which took its databases on through a second ECO round
+  and three cell moves onto other supply rails (commit b282000) to GDS.
+  Its whole sign-off run prints SIGNOFF PASS (setup +1.3 ps at SS, hold
+  +5.1 ps at FF, static drop 0.41%), recorded with `--record` in
+  `runs/signoff.csv`, and the scan shift and targets scripts pass on it.
 - On the RTL before a2bf511, the slice: built to GDS from a clean checkout
   (slice run 9) and carried through the threshold-voltage swap (slice run
   10), whose whole sign-off run prints SIGNOFF PASS, with its figures in
@@ -133,20 +147,27 @@ Closed:
 
 Open (the drc row is the one row left in `signoff/pending`):
 
-- Both levels on the current RTL, with sign-off again at both. Slice run
-  11 (`make signoff` on commit 504f4d3) stopped at the global route, whose
-  incremental route after repair could not clear its congestion; the full
-  route after repair (f6a1b72) passed, and its wirelength-driven placement
-  was −82.7 ps. Slice run 12, with timing-driven placement (a47619c), was
-  −19.0 ps after the clock tree and −26.3 ps after the global route, but
-  its floorplan had sized the die past the outline (21,383 µm²), which
-  commit 5c2f9c6 fixes. Slice run 13 builds the slice again on the outline:
-  −13.6 ps after the clock tree, −12.5 ps after the global route, 0
-  violations after the detailed route and −41.6 ps (TNS −1,028) on its
-  extraction, stopped at the start of its ECO round. The top has only a trial to the global route on slice run 12's clock-tree
-  views (top placement 8). The as-built tables, the integration notes'
-  figures and the hand-off collection are still those of slice run 10 and
-  top run 21 or 22.
+- The top on the current RTL, and its sign-off. Top run 25 (`make
+  signoff` on commit b282000 in a clone that took slice run 14's build
+  over) is building the top on slice run 14's views; it had not reached
+  GDS when this was written, so the top's sign-off, flat timing, netlist
+  simulation, four-state run and hand-off on the current RTL have not run.
+  Top run 24, on the views of slice run 13 before its repair, was routed
+  with no marker and read −87.4 ps (TNS −34,090) on the route's
+  extraction, in the spine centre's paths from the half stations, and −1.9
+  ps on its first ECO round's estimate; it was stopped there, since
+  `make` builds a top again from its floorplan once the slice's views
+  change. The as-built tables, the integration notes' figures and the
+  hand-off collection are still those of slice run 10 and top run 21 or 22.
+- The slice's setup margin is 1.3 ps at SS (slice run 14), and the second
+  ECO round's threshold-voltage swap stopped at +0.4 ps on the flow's own
+  reading, with two paths under its 5 ps margin that no swap improved.
+- `flow/cfr_slice_rail_moves.tcl` names three cells and free places of
+  slice run 14's database. A build that differs from it before the moves,
+  for example at another thread count in the second ECO round (slice run
+  14 ran it at 4 threads, the Makefile's default is 8), may name no such
+  cell or find the place taken, and then stops at that stage; the moves
+  are not yet found from the layout by the flow itself.
 - The sign-off's bench takes at most 12 runs a level, and both lists are
   full, so `reset_lane` (both levels) and `early_broadcast` run only in
   `make probes` (Verilator, with the probes), not under the sign-off's
@@ -160,10 +181,10 @@ Open (the drc row is the one row left in `signoff/pending`):
   switch or a `clk` reset comes within a ring cycle of another change of
   the status registers, which can make it one ring cycle older. The
   interface states this case.
-- The hand-off's SDC check has run on the slice only (slice run 11's
-  routed database, with the final stage run on it by hand), not on the
-  top, and its first session, the flow's reading, needs the `signoff`
-  command's Tcl.
+- The hand-off's SDC check has run on the slice only (both modes on slice
+  run 14's final database, by hand, since `make handoff` needs the top),
+  not on the top, and its first session, the flow's reading, needs the
+  `signoff` command's Tcl.
 - The mutant checks of both levels on commit 5c2f9c6 pass with two
   survivors each. The slice bench run `rerank` and the top bench run
   `low_threshold` catch the three survivors of the previous runs that
@@ -216,29 +237,34 @@ Open (the drc row is the one row left in `signoff/pending`):
   route.
 - A whole `make signoff` from a clean checkout has not run to its end. On
   the current RTL, the run on commit 504f4d3 (slice run 11) stopped at the
-  slice's global route after 3,765 s, and the run on commit 5c2f9c6 (slice
-  run 13) was stopped with the session (see its record). On the earlier
-  RTL, a run on commit 7259720 rebuilt the slice to the same figures as
-  slice run 10 through detailed route, and the kernel stopped its slice
-  ECO for memory when it ran beside other builds. By stage times measured
-  on their own, the target takes about 7 hours at 8 threads (the slice
-  about 2.3, the top about 3.5, the top's sign-off with the scripts beside
-  it about 1), against an aim of 5. Each top ECO round takes 45 to 55
-  minutes, because the router's first passes walk the whole die even when
-  few nets are to be routed, and the slice's one ECO round routes every net
-  again (about an hour), since routing only the changed nets left 65
-  markers there (slice run 8).
+  slice's global route after 3,765 s; the run on commit 5c2f9c6 (slice
+  run 13, then top run 24) was stopped with a session at the slice's ECO
+  round, taken up again in the same clone, and reached the slice's
+  sign-off (which failed, and which slice run 14 mended with commit
+  b282000, run by hand in a clone of its own) and the top's first ECO
+  round. No single run of the current flow has gone from synthesis to
+  both sign-offs. On the earlier RTL, a run on commit 7259720 rebuilt the
+  slice to the same figures as slice run 10 through detailed route, and
+  the kernel stopped its slice ECO for memory when it ran beside other
+  builds. By stage times measured on their own, the target takes about
+  8 hours at 8 threads (the slice about 3.5 with its two ECO rounds and
+  the cell moves, the top about 3.5, the top's sign-off with the scripts
+  beside it about 1), against an aim of 5. Each ECO round and the cell
+  moves take 45 to 55 minutes, because the router's passes walk the whole
+  die even when few nets are to be routed (five nets in the cell moves
+  of slice run 14 took 47 minutes).
 - Release 1.0 (below).
 
 ## Release 1.0
 
 Release 1.0 is the commit on which one `make signoff` from a clean checkout
 and `signoff run --release` at both levels pass, with the README's figures
-compared with those runs. It has not been made: no layout of the current RTL has
-reached GDS, the top's last whole sign-off (top sign-off 11, on the earlier
-RTL) was OPEN on the drc `tool:` row, the one row of `signoff/pending`, and
-`make signoff` from a clean checkout has not run to its end. The tag `v1.0`
-is not set.
+compared with those runs. It has not been made: the slice of the current
+RTL is signed off (slice run 14) but the top on it has not reached GDS,
+the top's last whole sign-off (top sign-off 11, on the earlier RTL) was
+OPEN on the drc `tool:` row, the one row of `signoff/pending`, and
+`make signoff` from a clean checkout has not run to its end. The tag
+`v1.0` is not set.
 
 ## Test
 
@@ -264,7 +290,9 @@ detailed route, 1151 s and 14 passed, 0 failed; on commit 3770893, with
 commit b7f573e, with `CORES=6` beside a top ECO round, 832 s and 14
 passed, 0 failed; on commit 5c2f9c6, with `CORES=6` beside a slice build
 at 8 threads, 1,640 s and 14 passed, 0 failed, of which the slice's
-timing-driven global placement at one thread took 1,252 s.
+timing-driven global placement at one thread took 1,252 s; on commit
+4e5bbad, with `CORES=6` beside a top build at 8 threads, 1,557 s and 14
+passed, 0 failed.
 
 ## Build
 
@@ -282,7 +310,7 @@ at 20 to 26 GB (top runs 22 and 23) with the slice's sign-off beside them,
 so run nothing large beside the target.
 
 The stages can also be run one at a time (`synth`, `floorplan`, `pdn`,
-`global-place`, `place`, `cts`, `global-route`, `route`, `eco` (with the swap), `final` (after the route repair),
+`global-place`, `place`, `cts`, `global-route`, `route`, `eco` (both rounds with their swaps), `final` (after the route repair and the cell moves),
 `gds`), with `THREADS` pinning the thread count (8 by default). `build/`
 holds every result and can be a link to a cache folder. Each stage writes a
 checkpoint database and reruns only when the content of its inputs changes.
