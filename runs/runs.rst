@@ -523,6 +523,15 @@ them exist.
      - 0
      - 0 router markers; sign-off drc, lvs and routing pass
      - 77,650 cells, 57.2% routed; static drop VDD 0.39%, VSS 0.41%
+   * - top run 25
+     - top
+     - ``make signoff`` on b282000 on slice run 14's views, to the global route (the detailed route stopped with the session)
+     - −0.7 after the clock tree, −32.8 before the global route's repair, −61.6 after it (spine centre)
+     - −22,484 after the global route
+     - met
+     - 0 (50 extra iterations in each of its two routes)
+     -
+     - 23,851 cells after synthesis, 64% utilization
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

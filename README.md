@@ -18,8 +18,9 @@ resolved (row 31). Slice run 14 is the slice of this RTL at GDS: slice run
 13, built by `make signoff` from a clean checkout of commit 5c2f9c6, taken
 on with the second ECO round and the three cell moves of commit b282000.
 Its whole sign-off run passes (SIGNOFF PASS, recorded with `--record`),
-with 1.3 ps of setup slack at SS. The top on its views (top run 25) had
-not reached GDS when this was written; top run 24, on the views of slice
+with 1.3 ps of setup slack at SS. The top on its views (top run 25)
+reached its detailed route, after a global route at −61.6 ps, when the
+session ended; top run 24, on the views of slice
 run 13 before its repair, reached the first ECO round (see *What is closed
 and what is open*). The top figures below are of the earlier RTL: top run
 22, whose whole sign-off run (top sign-off 11) passed every check but drc.
@@ -149,9 +150,14 @@ Open (the drc row is the one row left in `signoff/pending`):
 
 - The top on the current RTL, and its sign-off. Top run 25 (`make
   signoff` on commit b282000 in a clone that took slice run 14's build
-  over) is building the top on slice run 14's views; it had not reached
-  GDS when this was written, so the top's sign-off, flat timing, netlist
-  simulation, four-state run and hand-off on the current RTL have not run.
+  over) built the top on slice run 14's views to the global route: −0.7
+  ps after the clock tree, −61.6 ps (TNS −22,484) after the global route's
+  repair and full route, in the spine centre, with 50 extra iterations in
+  each of its two routes (6,401 s for the stage) and a missing route
+  reported on four ring nets between slices 3 and 4, neither read yet. Its
+  detailed route was stopped with the session, so the top's sign-off,
+  flat timing, netlist simulation, four-state run and hand-off on the
+  current RTL have not run.
   Top run 24, on the views of slice run 13 before its repair, was routed
   with no marker and read −87.4 ps (TNS −34,090) on the route's
   extraction, in the spine centre's paths from the half stations, and −1.9
