@@ -313,6 +313,13 @@ script-tests:
 	grep -q 'FAIL read_sdc: .* source of /opt/signoff/sdc.tcl, which is not a hand-off view' build/scripts/handoff_sdc.log
 	grep -q '^Hand-off SDC: cfr_slice_func holds set_input_delay [1-9][0-9]* as the flow reads it, set_input_delay 0 as handed off' \
 		build/scripts/handoff_sdc.log
+	bash tests/cases/view_paths/stand_in.sh build/scripts/view_paths
+	bash scripts/check_view_paths.sh build/scripts/view_paths/views build/scripts/view_paths/cfr_slice \
+		build/scripts/view_paths/cfr_top clean.sdc clean.lib | tee build/scripts/view_paths_clean.log
+	! bash scripts/check_view_paths.sh build/scripts/view_paths/views build/scripts/view_paths/cfr_slice \
+		build/scripts/view_paths/cfr_top clean.sdc clean.lib named.spef | tee build/scripts/view_paths.log
+	grep -q '^View paths: named.spef names /opt/signoff or a build folder' build/scripts/view_paths.log
+	! grep -q '^View paths: clean' build/scripts/view_paths.log
 	! python3 scripts/flat_netlist.py $(SLICE_NETLIST) $(SLICE_NETLIST) build/scripts/flat_netlist_clash.v \
 		| tee build/scripts/flat_netlist_clash.log
 	grep -q '^FAIL module cfr_slice is defined 2 times' build/scripts/flat_netlist_clash.log

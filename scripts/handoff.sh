@@ -104,11 +104,8 @@ while read -r view source; do
 done <<< "$written"
 
 # Look for the sign-off tool's and the build folders' paths in every view
-named=$(cd "$out" && grep -l -F -e /opt/signoff -e "$(realpath "$slice")" -e "$(realpath "$top")" -e "$slice/" -e "$top/" \
-    $(cut -d' ' -f1 <<< "$views"$'\n'"$written"))
-for view in $named; do
-    failures+=("$view names /opt/signoff or a build folder")
-done
+bash scripts/check_view_paths.sh "$out" "$slice" "$top" $(cut -d' ' -f1 <<< "$views"$'\n'"$written") ||
+    failures+=("a view names /opt/signoff or a build folder, or the paths were not checked")
 
 # Join both gate netlists into the flat netlist and link it
 if python3 scripts/flat_netlist.py "$out/cfr_top.v" "$out/cfr_slice.v" "$out/$flat"; then
