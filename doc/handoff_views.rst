@@ -9,14 +9,11 @@ builds both levels to GDS where they are not yet built, the slice first,
 and then copies every view into ``build/handoff/``. It writes the SDC views
 from the final databases, joins the two gate netlists into one flat netlist
 and writes ``MANIFEST``, which gives the size and SHA-256 of every file. The
-views listed here were collected from slice run 10 and top run 21. That
-collection was made before the hand-off wrote its own SDC views, so it
-holds the committed SDCs copied unchanged, which read the sign-off tool's
-Tcl by its installation path. Collect the views again to replace them. Top
-run 21's whole sign-off passes every check but drc, which stays open on the
-SRAM pins nested in the slices (a ``tool:`` row of the pending list), so
-the top is not signed off and its views serve integration trials until it
-is.
+views listed here were collected from slice run 14 and top run 25, the
+current RTL. Slice run 14 is signed off. Top run 25's whole sign-off passes
+every check but drc, which stays open on the SRAM pins nested in the slices
+(a ``tool:`` row of the pending list), so the top is not signed off and its
+views serve integration trials until it is.
 
 .. list-table::
    :header-rows: 1
@@ -31,27 +28,27 @@ is.
      - ``cfr_slice.gds``
      - Layout, with the SRAMs as empty cells (the kit ships no SRAM layout)
      - ``make gds LEVEL=cfr_slice``
-     - slice run 10
+     - slice run 14
    * - slice
      - ``cfr_slice.lef``
      - Abstract, with the pins and the occupied layers as obstructions
      - ``make abstract LEVEL=cfr_slice ABSTRACT_SOURCE=8_final``
-     - slice run 10
+     - slice run 14
    * - slice
      - ``cfr_slice_SS.lib``, ``cfr_slice_TT.lib``, ``cfr_slice_FF.lib``
      - Timing models of the routed slice on its parasitics
      - ``make abstract LEVEL=cfr_slice ABSTRACT_SOURCE=8_final``
-     - slice run 10
+     - slice run 14
    * - slice
      - ``cfr_slice.v``
      - Gate netlist without fill and tap cells
      - ``make final LEVEL=cfr_slice``
-     - slice run 10
+     - slice run 14
    * - slice
      - ``cfr_slice.spef``
      - Parasitics extracted with the kit's rules, one set for every corner
      - ``make final LEVEL=cfr_slice``
-     - slice run 10
+     - slice run 14
    * - slice
      - ``cfr_slice_func.sdc``, ``cfr_slice_shift.sdc``
      - Constraints of the functional and the scan shift mode, with the port budgets, every value resolved
@@ -61,17 +58,17 @@ is.
      - ``cfr_top.gds``
      - Layout, with the eight slices' layout merged in
      - ``make gds LEVEL=cfr_top``
-     - top run 21
+     - top run 25
    * - top
      - ``cfr_top.v``
      - Gate netlist without fill and tap cells, with the slices as instances
      - ``make final LEVEL=cfr_top``
-     - top run 21
+     - top run 25
    * - top
      - ``cfr_top.spef``
      - Parasitics of the top's own nets
      - ``make final LEVEL=cfr_top``
-     - top run 21
+     - top run 25
    * - top
      - ``cfr_top_func.sdc``, ``cfr_top_shift.sdc``
      - Constraints of the functional and the scan shift mode, with the port budgets, every value resolved
@@ -81,12 +78,12 @@ is.
      - ``cfr_top_flat.v``
      - The top's and the slice's gate netlists in one file
      - ``make handoff``
-     - top run 21 and slice run 10
+     - top run 25 and slice run 14
    * - both
      - ``MANIFEST``
      - Size in bytes and SHA-256 of every other file
      - ``make handoff``
-     - top run 21 and slice run 10
+     - top run 25 and slice run 14
 
 Constraints
 ~~~~~~~~~~~
@@ -141,12 +138,12 @@ Checks
 ``make handoff`` fails, and names the view, when a source is missing or
 empty (for an SDC view, the level's ``8_final.odb``), or when the slice's
 LEF and Liberty were written from another stage than the routed database
-``8_final``. It also fails when the two netlists
+``8_final``. It also fails when a view holds the sign-off tool's path or a build folder's
+(``scripts/check_view_paths.sh``), when the two netlists
 define a module of the same name, when the flat netlist does not link in
 OpenSTA with all eight slice instances resolved, and when the top's GDS does
 not place eight instances of ``cfr_slice`` with the same shapes on every
-layer as ``cfr_slice.gds``, and when a view names ``/opt/signoff`` or one of
-the two build folders.
+layer as ``cfr_slice.gds``.
 
 Each SDC view is read by ``scripts/check_handoff_sdc.sh`` in a fresh OpenSTA
 session that has only the kit's Liberty at SS, the SRAM Liberty, the
@@ -163,11 +160,14 @@ netlist with the sign-off tool's Tcl, as the flow reads it.
 script-tests`` runs each of these checks on a bad input. The SDC check gets
 the slice's functional SDC copied unchanged, as earlier hand-offs delivered
 it, beside a netlist of the slice's ports (``tests/cases/handoff_sdc``), and
-must report the refused ``source`` and the lost input delays.
+must report the refused ``source`` and the lost input delays. The path
+check gets two clean stand-in views, which it must pass, and one that holds
+a stand-in build folder's real path, which it must name alone
+(``tests/cases/view_paths``).
 
-On slice run 10 and top run 21 the flat netlist links with 77,248 cells in
-each slice instance and 650,045 instances in all. The top's ``cfr_slice``
-cell holds 723,977 shapes on 14 layers and 211 child cells, as the slice's
+On slice run 14 and top run 25 the flat netlist links with 77,658 cells in
+each slice instance and 653,717 instances in all. The top's ``cfr_slice``
+cell holds 708,167 shapes on 14 layers and 208 child cells, as the slice's
 own GDS does.
 
 To check a copy that you received, compare it with the manifest in its
@@ -182,14 +182,15 @@ Building from a clean checkout
 
 ``make handoff`` runs ``make levels`` first. That target builds the slice
 through ``gds``, writes the slice's abstract from ``8_final`` and then
-builds the top through ``gds``, which takes hours. ``make signoff`` runs
-``make levels`` too and collects the views before the sign-off runs.
+builds the top through ``gds``, which takes hours. ``make signoff`` builds
+both levels itself and collects the views beside the top's sign-off.
 
 ``HANDOFF_NO_BUILD=1`` collects the views as ``build/cfr_slice`` and
 ``build/cfr_top`` hold them, without asking make for the stages. Use it for
 builds that make would run again because a stage script has changed since.
 The views above were collected in this way (``make handoff
-HANDOFF_NO_BUILD=1``, 21 seconds, HANDOFF PASS with 16 views), because the
-stage scripts have changed since slice run 10 and top run 21, and top
-run 21's third ECO round is not a Makefile round. ``HANDOFF_SLICE``, ``HANDOFF_TOP``
+HANDOFF_NO_BUILD=1`` with ``HANDOFF_SLICE`` and ``HANDOFF_TOP`` set to the
+build folders of top run 25, 290 seconds, HANDOFF PASS with 15 views),
+after the hand-off step of top run 25's ``make signoff`` had failed at the
+path check, which then named every view (mended in commit 8f1ad96). ``HANDOFF_SLICE``, ``HANDOFF_TOP``
 and ``HANDOFF_DIR`` point the collection at other folders.

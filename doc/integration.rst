@@ -6,8 +6,10 @@ outline of 443.232 x 617.760 µm that contains eight copies of the hardened
 antenna slice ``cfr_slice`` (145.152 x 144.720 µm), the spine between them
 and the port cells along its edges. You integrate ``cfr_top``. The slice's
 views come with it, because the top's GDS references the slice's cell and
-flat timing needs the slice's netlist and parasitics. The figures below come
-from top run 21 and slice run 10, and each names its run.
+flat timing needs the slice's netlist and parasitics. Each figure below
+names its run: the generated as-built tables and the scan chains are of top
+run 25 and slice run 14 (the current RTL), the pin and insertion-delay
+tables of top run 21 and slice run 10 (the RTL before commit a2bf511).
 
 The port list, the register map and the ring packet format are in *Peak
 canceller interface*. The behaviour behind them is in *Reserved-beam peak
@@ -320,41 +322,39 @@ and puts delay cells ahead of early ones. Later rounds take such delay cells
 out again ahead of output registers that are late, and put a buffer beside
 leaves that stay late.
 
-In top run 21 the clock-tree stage found the eight ``clk`` pins 6.4 ps
-before their target (its log), so it added no delay cell on ``clk``, and it
-added one ahead of the ``ring_clk`` registers. The ECO put 359 delay cells
-ahead of the centre's 1,601 registers and moved seven leaf buffers of output
-registers. Of the 18 delay cells that it put ahead of early output
-registers, its third round took 14 out again, and it put no buffer beside
-late leaves.
+In top run 25 the clock-tree stage found the eight ``clk`` pins 6.9 ps
+after their target (its log). The first ECO round put 344 delay cells ahead
+of the centre's 1,601 registers and moved six leaf buffers of 40 output
+registers one level up the tree; the second put 4 delay cells ahead of 27
+early output registers, and neither put a buffer beside a late leaf.
 
 The tables below were measured with OpenSTA on the final netlist and
-parasitics of top run 21 and the timing views of slice run 10, at SS and at
+parasitics of top run 25 and the timing views of slice run 14, at SS and at
 FF (``make as-built``), the way the clock-tree stage computes them.
 
 .. include:: tables/clock_arrival.rst
 
-At SS the eight ``clk`` pins lie 34.4 ps before their target on average, and
-the centre's later clock accounts for most of this. The top's other 2,949
-registers have a mean of 538.7 ps, 20.5 ps before the mean of all registers,
-and the pins lie 13.9 ps before the target taken from that mean. The pins of
-rows 1 and 2 come 67.8 to 80.5 ps before the target at SS (38.8 to 48.7 ps
-at FF), so, by the middle of the slice's insertion delay, the registers of
-those four slices are clocked that much ahead of the top's mean. The pins of
-rows 0 and 3 lie within 13.2 ps of the target at SS and 21.3 to 33.4 ps
-after it at FF. An early slice clock gives the
-candidate paths into the row stations more time and the broadcast paths out
-of them less. Flat timing reads the slice's own netlist and parasitics, so
-it includes this spread, and it passes on top run 21 (the flat timing slack
-table under *Port budgets*).
+At SS the eight ``clk`` pins lie 19.5 ps before their target on average, and
+the centre's later clock accounts for this. The top's other 2,973 registers
+have a mean of 544.1 ps, 20.4 ps before the mean of all registers, and the
+pins lie 0.9 ps after the target taken from that mean. The pins of rows 1
+and 2 come 55.0 to 63.3 ps before the target at SS (32.3 to 39.7 ps at
+FF), so, by the middle of the slice's insertion delay, the registers of
+those four slices are clocked that much ahead of the top's mean. The pins
+of rows 0 and 3 lie 11.7 to 28.5 ps after the target at SS and 27.1 to
+41.6 ps after it at FF. An early slice clock gives the candidate paths into
+the row stations more time and the broadcast paths out of them less. Flat
+timing reads the slice's own netlist and parasitics, so it includes this
+spread, and it passes on top run 25 (the flat timing slack table under
+*Port budgets*).
 
-The output registers lie 28.5 ps before to 9.3 ps after the registers' mean
-at SS, and 16.1 ps before to 22.7 ps after it at FF, within the 40.7 ps, and
-the sign-off's clocks check passes on top run 21.
+The output registers lie 28.2 ps before to 22.3 ps after the registers'
+mean at SS, and 15.1 ps before to 22.2 ps after it at FF, within the 40.7
+ps, and the sign-off's clocks check passes on top run 25.
 
 The ``ring_clk`` pins split the same way, with rows 1 and 2 before the
-target and rows 0 and 3 after it. Flat timing on top run 21 leaves every
-ring port group of the slices at least 4,153.8 ps of setup slack and 35.5 ps
+target and rows 0 and 3 after it. Flat timing on top run 25 leaves every
+ring port group of the slices at least 4,193.4 ps of setup slack and 12.3 ps
 of hold slack, so the ring's 10 ns period absorbs the split.
 
 Resets
@@ -468,7 +468,7 @@ directly in test. Hold ``rst_n`` and ``ring_rst_n`` high while the chains
 shift, because the shift constraints give them no hold or removal
 requirement. No chain mixes clocks, so the chains need no lockup latches.
 
-.. list-table:: Scan chains (slice run 10, top run 21)
+.. list-table:: Scan chains (slice run 14, top run 25)
    :header-rows: 1
    :widths: 30 30 15 25
 
@@ -479,36 +479,37 @@ requirement. No chain mixes clocks, so the chains need no lockup latches.
    * - ``scan_in`` and ``scan_out`` [4s], [4s + 1], [4s + 2]
      - Chains 0 to 2 of slice s
      - ``clk``
-     - 2,208 each
+     - 2,213, 2,213 and 2,214
    * - [4s + 3]
      - Chain 3 of slice s
      - ``ring_clk``
-     - 273
+     - 290
    * - [32]
      - Spine, with the output registers
      - ``clk``
-     - 4,548
+     - 4,572
    * - [33]
      - Spine, ring node
      - ``ring_clk``
-     - 236
+     - 261
 
 The slice's chains are defined by the slice's ``scan_chains`` setting and
 the spine's by the top's (chains 32 and 33), and flow/scan.tcl stitches each
 chain along the placed flip-flops. The slices' chains are joined to the top
-ports in the RTL. The longest chain, 32, needs 4,548 shift cycles per load.
+ports in the RTL. The longest chain, 32, needs 4,572 shift cycles per load.
 The four flip-flops of the two reset synchronizers at each level are not on
 any chain. ASAP7 scan flip-flops have an inverting output only, so a chain
-with an odd number of flip-flops, chain 3 of every slice, inverts its data.
+with an odd number of flip-flops, chains 0 and 1 of every slice and chain
+33, inverts its data.
 
 State of this delivery
 ----------------------
 
 This delivery is not signed off. The slice passes its whole sign-off (slice
-run 10). Top runs 21 and 22 each pass every check of their whole sign-off
-but drc, which stays open on the SRAM pins nested in the slices as a
-``tool:`` row of ``signoff/pending``; the README lists it with its figures.
-Top run 22 is the latest layout, built with the flow's own ECO rounds. The
-pins, clock arrivals, scan chains and as-built tables above were measured
-on top run 21's final DEF, netlist and parasitics and were not measured
-again on top run 22.
+run 14). Top run 25, on slice run 14's views, passes every check of its
+whole sign-off but drc, which stays open on the SRAM pins nested in the
+slices as a ``tool:`` row of ``signoff/pending``; the README lists it with
+its figures. The as-built tables and the scan chains above were measured on
+top run 25 and slice run 14. The pin tables and the slice's clock insertion
+delays were measured on top run 21 and slice run 10, on the RTL before
+commit a2bf511, and were not measured again.
