@@ -9,7 +9,7 @@ crossing of a slice is the register ring, which passes through the slice's
 feedthrough. Every sample output leaves from a register beside its port,
 and no other register sits on a sample path.
 
-This page describes the buses as built in top run 21 on slice run 10. The
+This page describes the buses as built in top run 25 on slice run 14. The
 tables at the end are generated from that run's routed DEF and its flat
 timing, and you regenerate them for a new layout with ``make as-built``.
 
@@ -82,15 +82,15 @@ describes the clock trees (*Clocking*).
 Timing
 ------
 
-In the flat timing of top run 21 (functional mode, worst of SS and FF),
+In the flat timing of top run 25 (functional mode, worst of SS and FF),
 every bus meets setup and hold. The tightest slice ports are the
-candidates of ``g_slice[6]`` with 39.5 ps of setup and the candidates of
-``g_slice[4]`` with 5.3 ps of hold; the sample outputs of ``g_slice[5]``
-keep 8.1 ps of hold. The half stations' candidates into the centre meet
-setup by 22.6 and 23.8 ps (−18.3 ps in top run 19, the top's worst path
-then). ``in_slot`` meets setup by 44.2 ps.
+candidates of ``g_slice[0]`` with 19.9 ps of setup and the candidates of
+``g_slice[2]`` with 4.7 ps of hold; the sample outputs of ``g_slice[2]``
+keep 7.9 ps of hold. The half stations' candidates into the centre meet
+setup by 30.1 and 18.7 ps at SS; the second is the top's worst path.
+``in_slot`` meets setup by 129.6 ps at SS.
 
-Figures of top run 21
+Figures of top run 25
 ---------------------
 
 .. include:: tables/bus_plan.rst
@@ -103,7 +103,7 @@ Run the flat timing of the routed netlists, then generate the tables:
 .. code-block:: sh
 
    make flat-timing
-   make as-built TOP_RUN="top run 21" SLICE_RUN="slice run 10"
+   make as-built TOP_RUN="top run 25" SLICE_RUN="slice run 14"
 
 ``scripts/as_built/bus_plan.py`` follows every bit of a bus in the routed
 DEF from its driving pin or register through each buffer and inverter to

@@ -243,7 +243,7 @@ or the first full pass (the routed database with extracted parasitics).
      - The four mode SDCs, copied unchanged, sourced the sign-off tool's Tcl by its installation path to find the mean clock arrival, so an integrator's STA session failed on the ``source`` or read the views without their port budgets.
      - Moderate
      - The hand-off writes each mode's SDC with every value resolved (*Hand-off views*).
-     - The hand-off's check (``scripts/check_handoff_sdc.sh``) reads each view in a fresh STA session with the hand-off views alone and compares its constraints with the flow's reading. Seen to fail on the copied SDCs in ``make script-tests`` (case ``handoff_sdc``); run on the slice's routed database of slice run 11 in both modes, not yet on the top.
+     - The hand-off's check (``scripts/check_handoff_sdc.sh``) reads each view in a fresh STA session with the hand-off views alone and compares its constraints with the flow's reading. Seen to fail on the copied SDCs in ``make script-tests`` (case ``handoff_sdc``); run by ``make handoff`` on slice run 14 and top run 25 in both modes of each level (HANDOFF SDC PASS for all four views).
      - first full pass
 
 Rows 13 to 22 were checked against the RTL, the flow and the runs, and the
