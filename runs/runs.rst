@@ -525,13 +525,13 @@ them exist.
      - 77,650 cells, 57.2% routed; static drop VDD 0.39%, VSS 0.41%
    * - top run 25
      - top
-     - ``make signoff`` on b282000 on slice run 14's views, to the global route (the detailed route stopped with the session)
-     - −0.7 after the clock tree, −32.8 before the global route's repair, −61.6 after it (spine centre)
-     - −22,484 after the global route
-     - met
-     - 0 (50 extra iterations in each of its two routes)
-     -
-     - 23,851 cells after synthesis, 64% utilization
+     - ``make signoff`` on b282000 on slice run 14's views, to GDS and sign-off (taken on from its global route after a session's stop)
+     - −61.6 after the global route, −135.8 on the route's extraction, −43.4 after ECO round 1 (+5.7 after the swap), +18.7 after round 2
+     - −22,484 after the global route, 0 at the end
+     - +11.8 at FF
+     - 0 (48 extra iterations in each of its two routes)
+     - 0 router markers; sign-off drc OPEN on the ``tool:`` row (M4.W.3 4,342, M4.S.2 100), lvs and routing pass
+     - 32,445 cells, 64.0% utilization, 14.5% SLVT; static drop VDD 1.98%, VSS 1.72%
 
 Slice synthesis 1 used the first complete RTL. Between it and synthesis 2
 the lanes' and the detector's multipliers were recoded by hand and the

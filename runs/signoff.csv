@@ -17,16 +17,16 @@ cfr_slice,wire_length_um,328371
 cfr_top,bench_cycles,9223
 cfr_top,bench_pulses_per_kperiod,60.6
 cfr_top,bench_samples_per_kcycle,6400
-cfr_top,cell_area_um2,5013.95
+cfr_top,cell_area_um2,5071.65
 cfr_top,core_area_um2,271258
 cfr_top,die_area_um2,273811
-cfr_top,excepted_endpoints,872
+cfr_top,excepted_endpoints,930
 cfr_top,exceptions,18
-cfr_top,hold_slack_ns,0.011442
+cfr_top,hold_slack_ns,0.011824
 cfr_top,max_delays_ns,12.4414
 cfr_top,period_ns,0.8138
-cfr_top,power_mw,490.918
-cfr_top,setup_slack_ns,0.022973
-cfr_top,synth_cells,23913
-cfr_top,timed_endpoints,23908
-cfr_top,wire_length_um,716862
+cfr_top,power_mw,488.415
+cfr_top,setup_slack_ns,0.018694
+cfr_top,synth_cells,23851
+cfr_top,timed_endpoints,24104
+cfr_top,wire_length_um,724398
