@@ -8,25 +8,18 @@ and resource elements. It is built as eight hardened antenna slices
 `cfr_top`, which merges the slices' candidates and broadcasts the chosen
 pulse back to all of them.
 
-![Routed top of top run 22, on the RTL before commit a2bf511: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_22.png)
+![Routed top of top run 25, on the current RTL: the eight slices in four rows, the spine between the columns, the edge strips and the notch in the south-east corner](runs/top_run_25.png)
 
-The design is **not signed off**: the slice of the current RTL is, and the
-top on it is not yet built. Commits a2bf511 and 504f4d3 change the RTL of
-both levels to mend four faults found at the ports (rows 27 to 30 of the
-design review), and the hand-off writes its SDC views with every value
-resolved (row 31). Slice run 14 is the slice of this RTL at GDS: slice run
-13, built by `make signoff` from a clean checkout of commit 5c2f9c6, taken
-on with the second ECO round and the three cell moves of commit b282000.
-Its whole sign-off run passes (SIGNOFF PASS, recorded with `--record`),
-with 1.3 ps of setup slack at SS. The top on its views (top run 25)
-reached its detailed route, after a global route at −61.6 ps, when the
-session ended; top run 24, on the views of slice
-run 13 before its repair, reached the first ECO round (see *What is closed
-and what is open*). The top figures below are of the earlier RTL: top run
-22, whose whole sign-off run (top sign-off 11) passed every check but drc.
-The top's drc stays a `tool:` row (the SRAM pins nested in the slices),
-with the project's own check of the markers in its place, so its verdict
-was SIGNOFF OPEN.
+The design is **not signed off**. Both levels are built on the current RTL.
+The slice (slice run 14) is signed off: its whole sign-off run prints
+SIGNOFF PASS, recorded with `--record`. The top on its views (top run 25)
+is at GDS, and its whole sign-off run passes every check but drc, which
+stays a `tool:` row (the SRAM pins nested in the slices) with the
+project's own check of the markers in its place: SIGNOFF OPEN (top
+sign-off 13, with `--record`). Commits
+a2bf511 and 504f4d3 change the RTL of both levels to mend four faults
+found at the ports (rows 27 to 30 of the design review), and the hand-off
+writes its SDC views with every value resolved (row 31).
 
 ## RTL
 
@@ -47,41 +40,39 @@ netlist (slice run 13).
 Figures come from the runs named in the table, recorded in `runs/`, built
 with the flow of the commit given. Timing is at SS with 5% derates and 25 ps
 setup uncertainty. Figures that rest on the SRAMs' typical-only view are
-estimates. The slice's layout figures are of the current RTL (slice run
-14). The top's layout figures, flat timing and the netlist simulations are
-of the RTL before commit a2bf511 (top run 22 with slice run 10), since no
-top of the current RTL has been measured to its end. The benches, coverage
-and mutants rows are of the current RTL.
+estimates. Every row is of the current RTL: the slice's layout figures
+are of slice run 14, the top's of top run 25 on slice run 14's views, and
+flat timing and the netlist simulations of the two together.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Main clock, slice routed, extracted | setup and hold met at SS and FF in both modes | met: setup +1.3 ps at SS, hold +5.1 ps at FF | slice run 14, its sign-off (SIGNOFF PASS) | b282000 |
-| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | met: setup +23.0 ps at SS, hold +11.4 ps at FF | top run 22, top sign-off 11 | 3fa1ab0 |
-| Top ECO rounds, estimate against extraction | each round confirmed by the extraction after it | setup at SS +40.1 against −58.3 ps (round 1; +8.8 after the swap), +40.1 against +23.0 (round 2); hold at FF +15.0 against +12.7 (round 2) | top run 22 | 3fa1ab0 |
-| Main clock, top after global route | met | after repair −9.5 ps setup at SS (TNS −14.0), hold met; the stage 498 s at 4 threads (3,373 s at 6 in top run 22) | top placement 7 | ac571e0 |
-| Flat timing of both levels | met in both modes at SS and FF | met in func and shift at SS and FF; every slice port group met in all eight places (worst: candidates +23.7 ps setup, sample inputs +4.3 ps hold) | top run 22 with slice run 10 | 3fa1ab0 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top: worst slew 303.4 ps at SS against 320) | top sign-off 11, slice run 10 | 3fa1ab0 |
-| Top routing and LVS | no marker, no short or open | 0 router markers after each ECO round, routing and LVS items pass | top run 22, top sign-off 11 | 3fa1ab0 |
-| Top DRC | no violation | M4.W.3 4,342 and M4.S.2 100 markers on 558 of 2,790 windows, no other judged rule; all within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top run 22, top sign-off 11 | 3fa1ab0 |
+| Main clock, top routed, extracted | setup and hold met at SS and FF in both modes | met: setup +18.7 ps at SS, hold +11.8 ps at FF | top run 25, top sign-off 12 | b282000 |
+| Top ECO rounds, estimate against extraction | each round confirmed by the extraction after it | setup at SS +40.1 against −43.4 ps (round 1; +5.7 after the swap), +40.3 against +18.7 (round 2); hold at FF +15.0 against −5.6 (round 1), +15.0 against +11.8 (round 2) | top run 25 | b282000 |
+| Main clock, top after global route | met | after repair −61.6 ps setup at SS (TNS −22,484), hold met; −135.8 ps on the detailed route's extraction, which the ECO rounds take up; the stage 6,401 s at 8 threads | top run 25 | b282000 |
+| Flat timing of both levels | met in both modes at SS and FF | met in func and shift at SS and FF; every slice port group met in all eight places (worst: candidates +19.9 ps setup, +4.7 ps hold) | top run 25 with slice run 14 | b282000 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met at every corner at both levels (top: worst slew 316.3 ps at SS against 320) | top sign-off 12, slice run 14 | b282000 |
+| Top routing and LVS | no marker, no short or open | 0 router markers after each ECO round, routing and LVS items pass | top run 25, top sign-off 12 | b282000 |
+| Top DRC | no violation | M4.W.3 4,342 and M4.S.2 100 markers on 558 of 2,790 windows, no other judged rule; all 4,442 within 0.1 µm of an SRAM pin inside a slice (`make drc-black-boxes` passes), a `tool:` row | top run 25, top sign-off 12 | b282000 |
 | Slice routing | no DRC marker | 0 router markers after each ECO round and the cell moves; sign-off drc (45 of 225 windows), LVS and routing pass | slice run 14 | b282000 |
-| Static IR drop, top | at most 2.0% | VDD 1.99%, VSS 1.73% (490.9 mW) | top sign-off 11 | 3fa1ab0 |
+| Static IR drop, top | at most 2.0% | VDD 1.98%, VSS 1.72% (488.4 mW) | top sign-off 12 | b282000 |
 | Static IR drop, slice | at most 0.5% (its share of 2.5%) | VDD 0.39%, VSS 0.41% at 58.8 mW | slice run 14 | b282000 |
-| Output registers' clock | within 40.7 ps of the mean arrival at every corner | at most 30.1 ps (SS) | top sign-off 11 | 3fa1ab0 |
-| Top global route | no overflow | 592 overflows in the first route, none after 2 extra iterations (2 min) | top placement 7 | ac571e0 |
+| Output registers' clock | within 40.7 ps of the mean arrival at every corner | at most 26.1 ps (SS) | top sign-off 12 | b282000 |
+| Top global route | no overflow | none at the end of either route, each after 48 extra iterations (46 and 47 min) | top run 25 | b282000 |
 | Slice outline | at most 21,006.5 µm² | 145.152 x 144.720 µm, 21,006.4 µm² | slice run 14 | b282000 |
 | Slice utilization | 53% | 53.2% at the floorplan, 57.2% routed | slice run 13, slice run 14 | b282000 |
-| SLVT share | at most 28% at each level | slice 12.9% (current RTL), top 7.9% (earlier RTL) | slice run 14, top run 22 | b282000, 3fa1ab0 |
+| SLVT share | at most 28% at each level | slice 12.9%, top 14.5% | slice run 14, top run 25 | b282000 |
 | Channels between slice rows | at most 12 µm | 8.64 µm | top run 17 | 45996c4 |
 | Slice cells (plan) | about 29,000 | 72,172 after synthesis, 77,650 routed | slice run 13, slice run 14 | b282000 |
-| Spine cells (plan) | about 14,000 | 23,913 after synthesis | top run 6 | |
+| Spine cells (plan) | about 14,000 | 23,851 after synthesis, 32,445 routed | top run 25 | b282000 |
 | Samples per 1,000 cycles | 800 (slice), 6,400 (top) | 800, 6,400 | benches, workload | |
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
-| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 22 with slice run 10 | 3fa1ab0 |
-| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 22 with slice run 10 | 3fa1ab0 |
+| Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 25 with slice run 14 | b282000 |
+| Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 25 with slice run 14 | b282000 |
 | Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage, CI dry run | 5c2f9c6 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, CI dry run | 5c2f9c6 |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice (current RTL), 34 of 34 in the routed top (earlier RTL) | scan shift simulation, slice run 14, top run 22 | b282000, 3fa1ab0 |
-| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known (earlier RTL) | four-state simulation, slice run 10 and top run 22 | 3fa1ab0 |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 14, top run 25 | b282000 |
+| Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 14 and top run 25 | b282000 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
 
 ## What is closed and what is open
@@ -122,49 +113,47 @@ Closed:
   Its whole sign-off run prints SIGNOFF PASS (setup +1.3 ps at SS, hold
   +5.1 ps at FF, static drop 0.41%), recorded with `--record` in
   `runs/signoff.csv`, and the scan shift and targets scripts pass on it.
-- On the RTL before a2bf511, the slice: built to GDS from a clean checkout
-  (slice run 9) and carried through the threshold-voltage swap (slice run
-  10), whose whole sign-off run prints SIGNOFF PASS, with its figures in
-  `runs/signoff.csv`.
-- On the same RTL, the top to GDS on that slice with the Makefile's ECO
-  rounds (top run 22), whose whole sign-off run (top sign-off 11, with `--record`) passes
-  every check but drc, as top run 21's did (top sign-off 10): slack at
-  every corner and mode, slew and capacitance, the output registers'
-  clock, routing, LVS, static drop, power, levels, equivalence, gate
-  simulation, bench, coverage and mutants. On the same layout flat timing
-  across both levels passes in both modes at SS and FF, with every slice
-  port budget met in all eight places, and the netlist simulation, scan
-  shift, four-state and targets scripts pass.
-- The hand-off views (`make handoff`), whose SDC views are now written
-  from each level's final database with every value resolved and read back
-  in a fresh STA session with the hand-off views alone, and the as-built
-  tables (`make as-built`) of the documents, the clock arrival table among
-  them.
-- The top's global route stage in about 8 minutes instead of 56: M7 keeps
-  90% of its tracks in the router's capacity, since the 25% derate, rounded
-  down in each gcell, left the spine's vertical layers a track short at the
-  centre window's edges (top placement 7). Top run 23 routes its result in
-  detail with no marker in 7 passes.
+- On the current RTL, the top: top run 25, `make signoff` on commit
+  b282000 in a clone that took slice run 14's build over, taken on from
+  its global route after a session's stop, to GDS with the Makefile's two
+  ECO rounds (0 router markers after each). Its whole sign-off run (top
+  sign-off 12) passes every check but drc and record: slack at every
+  corner and mode (setup +18.7 ps at SS, hold +11.8 ps at FF), slew and
+  capacitance, the output registers' clock, routing, LVS, static drop
+  (1.98%), power, levels, equivalence, gate simulation, bench, coverage
+  and mutants; record failed on one figure that moved since the recorded
+  run of the earlier RTL (excepted endpoints 930 against the 872 of top
+  run 22), and top sign-off
+  13 ran with `--record`: SIGNOFF OPEN, 28 passed, open: drc, with the
+  same figures, now in `runs/signoff.csv`. On the same layout flat timing
+  across both levels passes in both modes at SS and FF, and the netlist
+  simulation (loop 8 cycles, latency 325 on all 64 antennas), scan shift
+  (34 chains), four-state (41 outputs) and targets scripts pass.
+- Both levels of the RTL before a2bf511 (slice run 10, SIGNOFF PASS; top
+  run 22, top sign-off 11, OPEN on the same drc row), kept in `runs/`.
+- The hand-off views (`make handoff`), whose SDC views are written from
+  each level's final database with every value resolved and read back in a
+  fresh STA session with the hand-off views alone, collected from top run
+  25 and slice run 14 (HANDOFF PASS, 15 views), and the as-built tables
+  (`make as-built`) of the documents from the same two runs, the clock
+  arrival table among them.
 
 Open (the drc row is the one row left in `signoff/pending`):
 
-- The top on the current RTL, and its sign-off. Top run 25 (`make
-  signoff` on commit b282000 in a clone that took slice run 14's build
-  over) built the top on slice run 14's views to the global route: −0.7
-  ps after the clock tree, −61.6 ps (TNS −22,484) after the global route's
-  repair and full route, in the spine centre, with 50 extra iterations in
-  each of its two routes (6,401 s for the stage) and a missing route
-  reported on four ring nets between slices 3 and 4, neither read yet. Its
-  detailed route was stopped with the session, so the top's sign-off,
-  flat timing, netlist simulation, four-state run and hand-off on the
-  current RTL have not run.
-  Top run 24, on the views of slice run 13 before its repair, was routed
-  with no marker and read −87.4 ps (TNS −34,090) on the route's
-  extraction, in the spine centre's paths from the half stations, and −1.9
-  ps on its first ECO round's estimate; it was stopped there, since
-  `make` builds a top again from its floorplan once the slice's views
-  change. The as-built tables, the integration notes' figures and the
-  hand-off collection are still those of slice run 10 and top run 21 or 22.
+- The top's sign-off stays OPEN on the drc `tool:` row below. Top run
+  25's setup margin is 18.7 ps at SS after the second ECO round, against
+  −135.8 ps on its first extraction; the spine centre's paths from the
+  half stations and inside the centre set it. Why its two global routes
+  needed 48 extra iterations each (top run 24's needed 14) was not read:
+  the router cleared the overflow and wrote no congestion report. The
+  stage took 6,401 s (top run 24: 1,432 s; top placement 7, with M7 at
+  90% of its tracks as the flow keeps it, 498 s at 4 threads). The
+  EST-0350 warnings of a missing route on four ring nets between slices 3
+  and 4 came while the router worked; those nets have their global route
+  in the stage's database, and the detailed route, routing and LVS pass.
+- The integration notes' tables of pins by edge and of the slice's clock
+  insertion delay are of top run 21 and slice run 10, on the earlier RTL,
+  and were not measured again on the current builds.
 - The slice's setup margin is 1.3 ps at SS (slice run 14), and the second
   ECO round's threshold-voltage swap stopped at +0.4 ps on the flow's own
   reading, with two paths under its 5 ps margin that no swap improved.
@@ -187,9 +176,7 @@ Open (the drc row is the one row left in `signoff/pending`):
   switch or a `clk` reset comes within a ring cycle of another change of
   the status registers, which can make it one ring cycle older. The
   interface states this case.
-- The hand-off's SDC check has run on the slice only (both modes on slice
-  run 14's final database, by hand, since `make handoff` needs the top),
-  not on the top, and its first session, the flow's reading, needs the
+- The hand-off SDC check's first session, the flow's reading, needs the
   `signoff` command's Tcl.
 - The mutant checks of both levels on commit 5c2f9c6 pass with two
   survivors each. The slice bench run `rerank` and the top bench run
@@ -218,47 +205,38 @@ Open (the drc row is the one row left in `signoff/pending`):
   is in flight in that period, because corrections end in the window's
   last period.
 - The top's DRC, the one open check of its sign-off: M4.W.3 (4,342
-  markers) and M4.S.2 (100) on top run 22's GDS (4,732 and 116 on top run
-  21), on the 558 of 2,790 windows that the check draws, and no
+  markers) and M4.S.2 (100) on top run 25's GDS, as on top run 22's
+  (4,732 and 116 on top run 21), on the 558 of 2,790 windows that the check draws, and no
   other judged rule. All lie on the SRAM pins inside the slices, whose LEF
   pins the sign-off stands in at the slice's level and not at the top's.
   The row is a `tool:` row, and `make drc-black-boxes` places every marker
   on an SRAM pin. Run with signoff 1.6d on top run 15 as configured and
   with the SRAMs' LEFs named under `[[macro]]`, the check gave the same two
-  rules both times, and again on top runs 19, 21 and 22 as configured.
+  rules both times, and again on top runs 19, 21, 22 and 25 as configured.
 - The scan shift script's first run on top run 18 failed to link its
   Verilator build, for a reason not found; the run again passed, as did the
   first run on top run 19.
-- Top run 22 ran the Makefile's two ECO rounds from the first route to
-  GDS. Both rounds ended with no router marker, so the route repair's new
-  global route off the slices' edges (commit ba971e4) and the buffering of
-  late output-register leaves (commit eedd61e) were not exercised by it;
-  they were exercised only by hand on top run 21. The first round's
-  estimate lay 98 ps from its extraction (65 ps in top run 21), which the
-  swap and the second round take up.
-- Top run 23 (the new global route, routed in detail) is through its first
-  ECO round only, so the flow as committed has not been run from global route
-  to GDS in one build: top run 22 covers the stages after the global route
-  with the previous global route, and top run 23 the global and detailed
-  route.
-- A whole `make signoff` from a clean checkout has not run to its end. On
-  the current RTL, the run on commit 504f4d3 (slice run 11) stopped at the
-  slice's global route after 3,765 s; the run on commit 5c2f9c6 (slice
-  run 13, then top run 24) was stopped with a session at the slice's ECO
-  round, taken up again in the same clone, and reached the slice's
-  sign-off (which failed, and which slice run 14 mended with commit
-  b282000, run by hand in a clone of its own) and the top's first ECO
-  round. No single run of the current flow has gone from synthesis to
-  both sign-offs. On the earlier RTL, a run on commit 7259720 rebuilt the
-  slice to the same figures as slice run 10 through detailed route, and
-  the kernel stopped its slice ECO for memory when it ran beside other
-  builds. By stage times measured on their own, the target takes about
-  8 hours at 8 threads (the slice about 3.5 with its two ECO rounds and
-  the cell moves, the top about 3.5, the top's sign-off with the scripts
-  beside it about 1), against an aim of 5. Each ECO round and the cell
-  moves take 45 to 55 minutes, because the router's passes walk the whole
-  die even when few nets are to be routed (five nets in the cell moves
-  of slice run 14 took 47 minutes).
+- Top runs 22 and 25 ended both ECO rounds with no router marker, so the
+  route repair's new global route off the slices' edges (commit ba971e4)
+  has been exercised only by hand, on top run 21. The first round's
+  estimate lay 84 ps from its extraction in top run 25 (98 in top run 22),
+  which the swap and the second round take up.
+- A whole `make signoff` from a clean checkout has not run to its end in
+  one go. On the current flow, the slice was built by `make signoff` on
+  commit 5c2f9c6 from a clean checkout (slice run 13) and taken on by hand
+  with commit b282000 (slice run 14); the top was built by `make signoff`
+  on b282000 in a clone holding slice run 14's build (top run 25), in two
+  parts, since a session's stop ended its detailed route, and `make` took
+  it on from the kept global route. That run ended with a failure in the
+  hand-off, whose path check named every view because it resolved the
+  build folders in the wrong folder (mended in commit 8f1ad96; the
+  hand-off then run again by itself on top run 25: HANDOFF PASS, 15 views). By stage times, the
+  target takes about 10.5 hours at 8 threads (the slice about 3.5; the top
+  6.1 in top run 25, of which the global route 1.8, the detailed route 1.4
+  and the two ECO rounds 2.3; the top's sign-off with the scripts beside it
+  about 1), against an aim of 5. Each ECO round and the cell moves take 45
+  to 86 minutes, because the router's passes walk the whole die even when
+  few nets are to be routed.
 - Release 1.0 (below).
 
 ## Release 1.0
@@ -266,10 +244,9 @@ Open (the drc row is the one row left in `signoff/pending`):
 Release 1.0 is the commit on which one `make signoff` from a clean checkout
 and `signoff run --release` at both levels pass, with the README's figures
 compared with those runs. It has not been made: the slice of the current
-RTL is signed off (slice run 14) but the top on it has not reached GDS,
-the top's last whole sign-off (top sign-off 11, on the earlier RTL) was
-OPEN on the drc `tool:` row, the one row of `signoff/pending`, and
-`make signoff` from a clean checkout has not run to its end. The tag
+RTL is signed off (slice run 14), the top on it (top run 25) is OPEN on
+the drc `tool:` row, the one row of `signoff/pending`, and `make signoff`
+from a clean checkout has not run to its end in one go. The tag
 `v1.0` is not set.
 
 ## Test
@@ -298,7 +275,8 @@ passed, 0 failed; on commit 5c2f9c6, with `CORES=6` beside a slice build
 at 8 threads, 1,640 s and 14 passed, 0 failed, of which the slice's
 timing-driven global placement at one thread took 1,252 s; on commit
 4e5bbad, with `CORES=6` beside a top build at 8 threads, 1,557 s and 14
-passed, 0 failed.
+passed, 0 failed; on commit 947cd85, `.ci/run` from a clean clone with an
+empty HOME on all 15 cores, 840 s and 14 passed, 0 failed.
 
 ## Build
 
@@ -335,7 +313,7 @@ The project's own checks, which `make signoff` also runs:
 | `make script-tests` | each of these on a damaged input, where it must fail |
 
 Once a layout has its flat timing, sign-off and netlist simulation,
-`make as-built TOP_RUN="top run 22" SLICE_RUN="slice run 10"` writes the
+`make as-built TOP_RUN="top run 25" SLICE_RUN="slice run 14"` writes the
 as-built tables in `doc/tables/` (port budgets, buses, IR drop and power,
 loop and latency, clock arrivals) from those outputs, the routed DEF and
 the final netlist.
