@@ -628,6 +628,37 @@ def odd_write_resets(b):
     return ring_to_clk_high(b.ring)
 
 
+# slices of each top_bit window in limits: the smaller candidate, then the larger
+# Rows 0 to 3 (west slice first), halves 0 and 1 (lower row first), then the centre (south first).
+TOP_BIT_PAIRS = [(0, 1), (2, 3), (4, 5), (6, 7), (1, 2), (4, 7), (3, 5)]
+# below both samples' magnitudes (46,339.5 and 46,340.9), so that their pulses leave no candidate
+TOP_BIT_THRESHOLD = 46000
+
+
+def top_bit_slot(b, switch, slot_periods):
+    """Bank 1 at A = TOP_BIT_THRESHOLD after the bank 0 slot from switch, with the pairs of TOP_BIT_PAIRS."""
+    # write the threshold once bank 1's busy time has ended and make bank 1 live again
+    b.wait_clk(10 * switch + BUSY_WINDOWS * WINDOW_CYCLES + 100)
+    b.write(b.node, 0x201, TOP_BIT_THRESHOLD)
+    b.commit(1)
+    ready = b.quiet_clk()
+    slots = 1
+    while 10 * (switch + slots * slot_periods) < ready:
+        slots += 1
+    # strobes up to switch + slot_periods are in place; add the rest up to the new slot's end
+    for extra in range(2, slots + 2):
+        b.case.slot(switch + extra * slot_periods)
+    start = switch + slots * slot_periods
+    b.stream(start, slot_periods)
+    # every second window, so that no pulse corrects the next pair
+    for index, (smaller, larger) in enumerate(TOP_BIT_PAIRS):
+        period = start + 8 * (2 * index + 1) + 4
+        b.put(period, smaller, 2, (32767, 32767))
+        b.put(period, larger, 5, (-32768, -32768))
+        b.checks.append(("winner", (period, larger)))
+    return start + slot_periods
+
+
 def build_limits(level):
     b = start_builder("limits", level, 14)
     b.description = ("Zero background. A bank 0 slot at threshold 0xFFFF with full-scale samples, "
@@ -635,7 +666,12 @@ def build_limits(level):
                      "step size, so that b, beta, c and the sample path saturate; samples at s = A^2 "
                      "and A^2 + 1; ties in the sorter" + (" and between slices 3 and 6" if level == "top" else "")
                      + "; then bank 0 with A = 0, where the sorter's s >> 16 ranking keeps the "
-                     "first eight samples of a window.")
+                     "first eight samples of a window"
+                     + ("; then bank 1 again at A = 46000, in a slot where every second window holds "
+                        "two candidates of s >> 16 = 0x7FFE (32767 in I and Q) and 0x8000 (-32768 in both), "
+                        "the larger on the second input of each row station, each half station and the "
+                        "centre in turn, so that the top bit of the magnitude field decides the winner."
+                        if level == "top" else "."))
     rng = np.random.default_rng(41)
     strong = [[(int(round(8110 * math.cos(a))), int(round(8110 * math.sin(a))))
                for a in rng.uniform(0, 2 * np.pi, 8)] for _ in range(8)]
@@ -710,7 +746,10 @@ def build_limits(level):
     for w in range(4, SLOT - 1, 3):
         for s in range(s_count):
             b.put(switch + 8 * w + 4, s, (w + s) % 8, (256, 0) if w < 9 else (-256, 1))
-    b.wait_clk(10 * (switch + slot_periods) + 400)
+    end = switch + slot_periods
+    if level == "top":
+        end = top_bit_slot(b, switch, slot_periods)
+    b.wait_clk(10 * end + 400)
     status_reads(b, [reader(b)], [0x303, 0x301])
     return b.finish()
 

@@ -174,6 +174,8 @@ def check_pulses(case, result):
     for kind, value in case.checks:
         if kind == "pulse" and value not in peaks:
             raise SystemExit(f"{case.level}/{case.name}: no pulse from the peak in period {value}")
+        if kind == "winner" and not any((pulse["peak"], pulse["slice"]) == value for pulse in result.pulses):
+            raise SystemExit(f"{case.level}/{case.name}: no pulse from slice {value[1]}'s peak in period {value[0]}")
         if kind == "commit_gap":
             gap, needed, relative, bare = value
             print(f"  commit {gap} ring cycles after the last write to slice 7; the model needs {needed} "

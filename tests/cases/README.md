@@ -78,7 +78,7 @@ these commits are followed by a slot with no candidate.
 | top | reset_clk | 10822 | 108 | 10 | - | 221411 |
 | top | reset_ring | 20576 | 158 | 42 | - | 683294 |
 | top | reset_both | 10822 | 107 | 11 | - | 221438 |
-| top | limits | 15115 | 185 | 21 | - | 182933 |
+| top | limits | 16394 | 187 | 28 | - | 252658 |
 | top | peak_sign | 14857 | 93 | 64 | - | 491920 |
 | top | lane_reuse | 8682 | 93 | 16 | - | 153010 |
 | top | slot_edge | 33061 | 93 | 132 | - | 1397351 |
@@ -105,7 +105,7 @@ these commits are followed by a slot with no candidate.
 - top/reset_clk: rst_n alone for 730 cycles in the middle of a cutting slot, with writes dropped during the reset and counted, 16 periods of pass-through after the release, then the bank re-armed without rewriting the weights and kernels.
 - top/reset_ring: ring_rst_n alone for 8 ring cycles while the stream is cut, with the refused count read before and after (it is kept). Then 12 more ring resets of 4 to 6 ring cycles, each after an odd number of writes to every node (the request and acknowledge toggles at 1), 74 ring cycles apart so that the ring edge moves across the clk period, with the refused counts read between them.
 - top/reset_both: rst_n in the middle of a cutting slot, a write dropped and counted, then ring_rst_n inside the clk reset and released with it, 16 periods of pass-through, then the bank re-armed.
-- top/limits: Zero background. A bank 0 slot at threshold 0xFFFF with full-scale samples, then bank 1 with weights near full scale, a kernel peak of 1.99 and the largest step size, so that b, beta, c and the sample path saturate; samples at s = A^2 and A^2 + 1; ties in the sorter and between slices 3 and 6; then bank 0 with A = 0, where the sorter's s >> 16 ranking keeps the first eight samples of a window.
+- top/limits: Zero background. A bank 0 slot at threshold 0xFFFF with full-scale samples, then bank 1 with weights near full scale, a kernel peak of 1.99 and the largest step size, so that b, beta, c and the sample path saturate; samples at s = A^2 and A^2 + 1; ties in the sorter and between slices 3 and 6; then bank 0 with A = 0, where the sorter's s >> 16 ranking keeps the first eight samples of a window; then bank 1 again at A = 46000, in a slot where every second window holds two candidates of s >> 16 = 0x7FFE (32767 in I and Q) and 0x8000 (-32768 in both), the larger on the second input of each row station, each half station and the centre in turn, so that the top bit of the magnitude field decides the winner.
 - top/peak_sign: Zero background and one isolated peak of 1.2A to 3A at a random phase on every antenna, 13 periods apart, with weights of 1/sqrt(8), a unit kernel peak and a step size of 1, so that every output peak falls to A within 1% of A.
 - top/lane_reuse: Zero background. Large peaks in every window at offsets that meet the lane rule exactly (gaps of 24 periods take the lane, 23 do not), with a refused winner beside a smaller peak in another slice, then a slot with a peak in every window.
 - top/slot_edge: Zero background. Peaks in the first two and last two windows of three slots at the offsets where the slot rule changes (window 1 offsets 3 and 4, window 14 offsets 4 and 5), with peaks in other slices in the refused windows. Then slots in which one slice at a time holds eight samples of equal s >> 16, so that the picking order alone decides the winner (pairs with equal s and pairs whose later sample is larger).
