@@ -69,8 +69,8 @@ flat timing and the netlist simulations of the two together.
 | Pulses per 1,000 sample periods | at least 41 | 60.6 | top bench, workload | |
 | Loop round trip | at most 10 cycles, equal in all slices | 8 cycles in every slice | netlist simulation, top run 25 with slice run 14 | b282000 |
 | Sample latency | equal on all 64 antennas, as specified (325) | 325 on all 64 | netlist simulation, top run 25 with slice run 14 | b282000 |
-| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage, CI dry run | 5c2f9c6 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, CI dry run | 5c2f9c6 |
+| Line and branch coverage | 90% at each level | slice 100% and 100%, top 100% and 99.8% | signoff coverage, CI dry run | ad99016 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 19, top 29 and 19 (the survivors change no specified output, see below) | signoff mutants, CI dry run | ad99016 |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 34 of 34 in the routed top | scan shift simulation, slice run 14, top run 25 | b282000 |
 | Four-state reset | no control output unknown after reset | 6 of 6 slice outputs and 41 of 41 top outputs known | four-state simulation, slice run 14 and top run 25 | b282000 |
 | Detector misses of the kept eight | stated in the specification | 0 of 16,004 windows | model statistics | |
@@ -178,10 +178,13 @@ Open (the drc row is the one row left in `signoff/pending`):
   interface states this case.
 - The hand-off SDC check's first session, the flow's reading, needs the
   `signoff` command's Tcl.
-- The mutant checks of both levels on commit 5c2f9c6 pass with two
-  survivors each. The slice bench run `rerank` and the top bench run
-  `low_threshold` catch the three survivors of the previous runs that
-  changed an output. The four left change no output under the inputs that
+- The mutant checks of both levels on commits 5c2f9c6 and ad99016 pass
+  with two survivors each, the same four. The slice bench run `rerank` and
+  the top bench run `low_threshold` catch the three survivors of the
+  previous runs that changed an output. A spine station that compares
+  s >> 16 on 15 bits, a mutant outside the draw, passed every run until
+  the top run `limits` ended with a slot in which the field's top bit
+  decides at each station; it now fails that run. The four left change no output under the inputs that
   the specification allows, by the reasoning below. That is argued and not
   proved: the sign-off's equivalence analysis did not settle them, and with
   inputs outside the specification (a period grid that moves inside a
@@ -276,7 +279,9 @@ at 8 threads, 1,640 s and 14 passed, 0 failed, of which the slice's
 timing-driven global placement at one thread took 1,252 s; on commit
 4e5bbad, with `CORES=6` beside a top build at 8 threads, 1,557 s and 14
 passed, 0 failed; on commit 947cd85, `.ci/run` from a clean clone with an
-empty HOME on all 15 cores, 840 s and 14 passed, 0 failed.
+empty HOME on all 15 cores, 840 s and 14 passed, 0 failed; on commit
+ad99016, the same, 1,258 s in the checks (of which the slice's global
+placement took 1,010 s) and 14 passed, 0 failed.
 
 ## Build
 
